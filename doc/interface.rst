@@ -1,0 +1,200 @@
+==========================
+Ports, registers and test
+==========================
+
+This page gives what is seen at the ports of ``dhe``: the streams, the register port, the TAP and
+BIST, and the resets. Bit-level stream contents are in the specification.
+
+Ports
+=====
+
+=====================  ===  =====  ========  ==============================================
+Port                   Dir  Width  Clock     Meaning
+=====================  ===  =====  ========  ==============================================
+clk                    in   1                encoder clock, 850 MHz
+rst_n                  in   1      async     encoder reset, low active
+s_axis_tdata           in   32     clk       token
+s_axis_tvalid          in   1      clk       token valid
+s_axis_tlast           in   1      clk       last token of a stream
+s_axis_tready          out  1      clk       token taken when high with tvalid
+m_axis_tdata           out  64     clk       coded bits, least significant bit first
+m_axis_tkeep           out  8      clk       valid bytes, all ones but on a stream's last beat
+m_axis_tvalid          out  1      clk       beat valid
+m_axis_tlast           out  1      clk       last beat of a stream
+m_axis_tready          in   1      clk       beat taken when high with tvalid
+cfg_clk                in   1                register port clock, 100 MHz
+cfg_rst_n              in   1      async     register port reset, low active
+cfg_req                in   1      cfg_clk   request, four-phase
+cfg_we                 in   1      cfg_clk   1 for a write
+cfg_addr               in   8      cfg_clk   register index
+cfg_wdata              in   32     cfg_clk   write data
+cfg_rdata              out  32     cfg_clk   read data, valid while cfg_ack is high
+cfg_ack                out  1      cfg_clk   acknowledge, four-phase
+tck                    in   1                TAP clock, 50 MHz
+trst_n                 in   1      async     TAP reset, low active
+tms                    in   1      tck       test mode select, sampled on the rising edge
+tdi                    in   1      tck       test data in, sampled on the rising edge
+tdo                    out  1      tck       test data out, changes on the falling edge
+tdo_en                 out  1      tck       high while tdo is driven (Shift-IR, Shift-DR)
+test_mode              in   1      static    1 in scan shift and capture
+scan_en                in   1      clk       1 in scan shift
+scan_in                in   24     all       scan chain inputs
+scan_out               out  24     all       scan chain outputs
+=====================  ===  =====  ========  ==============================================
+
+Token and output streams follow the AXI4-Stream rules: a transfer happens in a cycle in which valid
+and ready are both high, and ``m_axis_tvalid``, once high, stays high with its data stable until the
+beat is taken. ``s_axis_tready`` may change in any cycle. The block never waits for
+``s_axis_tvalid`` before raising ``s_axis_tready``, nor for ``m_axis_tready`` before raising
+``m_axis_tvalid``.
+
+Register port
+=============
+
+The register port uses a four-phase handshake on ``cfg_clk``:
+
+1. The host sets ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` and raises ``cfg_req``. It holds them
+   stable until ``cfg_ack`` rises.
+2. The block performs the access in the clk domain and raises ``cfg_ack``. For a read,
+   ``cfg_rdata`` holds the data while ``cfg_ack`` is high. For a write and while ``cfg_ack`` is low,
+   ``cfg_rdata`` is zero.
+3. The host drops ``cfg_req``. The block then drops ``cfg_ack``, and a new request may start in the
+   cycle after ``cfg_ack`` is seen low.
+
+With both clocks running and neither domain in reset, ``cfg_ack`` rises within 12 ``cfg_clk`` cycles
+of ``cfg_req`` and falls within 12 cycles of ``cfg_req`` falling. A read takes its value in a single
+clk cycle. An access to an address that the map does not list completes normally, reads zero and
+writes nothing.
+
+========  ================  ====  =============================================================
+Index     Name              Kind  Contents
+========  ================  ====  =============================================================
+0x00      ID                RO    ``32'h44484501`` (block code and version 1)
+0x01      CONTROL           RW    bit 0 COUNT_CLEAR: write 1 to clear the counters, reads 0;
+                                  other bits read 0
+0x02      STATUS            RO    bit 0 idle, bit 1 clearing, bit 2 bist_hold, bits 6:4 blocks in
+                                  flight (closed blocks whose end-of-block code has not entered the
+                                  packer), other bits 0
+0x03      SCRATCH           RW    32 bits with no effect
+0x04      TOKENS_IN         RO    tokens taken on s_axis
+0x05      BLOCKS_OUT        RO    blocks whose end-of-block code has entered the packer
+0x06      BYTES_OUT         RO    bytes taken on m_axis (the count of ones in tkeep of each beat)
+0x07      STALL_CYCLES      RO    cycles with m_axis_tvalid high and m_axis_tready low
+0x08      HEADER_LAST       RO    header time of the latest block, in cycles (below)
+0x09      HEADER_MAX        RO    largest header time since the last clear
+========  ================  ====  =============================================================
+
+The counters at 0x04 to 0x07 wrap at 2^32. The header time is counted inside the block, from the
+later of the block's last token being taken and the previous block's end-of-block code entering the
+packer, to the header's last bits entering the packer. It is at most the header latency that the
+ports show (the specification). ``idle`` is 1 when no token is held, no block is in
+flight and the packer holds no full beat. ``clearing`` is 1 while the histograms are cleared after a
+reset or a BIST run. ``bist_hold`` is 1 while a BIST run holds the token port.
+
+Requests that meet on one register resolve as follows:
+
+- A COUNT_CLEAR and a counter event in the same clk cycle: the clear wins and the event is not
+  counted. The same holds for HEADER_MAX.
+- A read and a counter event in the same cycle: the read returns the value before the event.
+- Only one register access is ever in flight, because of the four-phase handshake, so two accesses
+  never meet.
+
+TAP
+===
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads ``4'b0001``.
+Test-Logic-Reset selects IDCODE. The block has no boundary-scan register, because it sits inside the
+accelerator and has no pins of its own. Codes that the table does not list select BYPASS.
+
+=======  ============  =====  ==============================================================
+Code     Instruction   Bits   Data register
+=======  ============  =====  ==============================================================
+0001     IDCODE        32     ``32'h1DE50001``: version 1, part number ``16'hDE50``,
+                              manufacturer field zero, bit 0 one
+1000     BIST_RUN      1      the BIST request; Update-DR loads it, Capture-DR reads it back
+1001     BIST_STATUS   104    read only; captured at Capture-DR (layout below)
+1010     TEST_SETUP    16     bits 9:0 SRAM enables (reset ``10'h3FF``), bit 10 encoder reset
+                              before BIST (reset 0), other bits read 0
+1111     BYPASS        1      captures 0
+=======  ============  =====  ==============================================================
+
+Data registers shift least significant bit first (bit 0 leaves on ``tdo`` first). ``tdo`` and
+``tdo_en`` change on the falling edge of ``tck``. ``tdo_en`` is high in Shift-IR and Shift-DR and
+``tdo`` is 0 elsewhere. The manufacturer field of IDCODE is set by the accelerator's integration.
+
+BIST_STATUS layout, with SRAM index i as below:
+
+========  ===================================================================
+Bits      Field
+========  ===================================================================
+0         waiting: the request is seen and the encoder is draining
+1         running
+2         done
+3         fail in any enabled SRAM (valid when done)
+13:4      done, one bit a SRAM (bit 4 + i)
+23:14     fail, one bit a SRAM (bit 14 + i)
+103:24    first failing address, eight bits a SRAM (bits 24 + 8i to 31 + 8i)
+========  ===================================================================
+
+============  ========================================
+SRAM index    SRAM
+============  ========================================
+0 to 3        token ring, word w mod 4 (u_token_ram0 to u_token_ram3)
+4, 5          histograms (u_hist_ram0, u_hist_ram1)
+6, 7          workspace (u_work_ram0, u_work_ram1)
+8, 9          literal/length code tables of lanes 0 and 1 (u_code_ram0, u_code_ram1)
+============  ========================================
+
+For the 128-word SRAMs bit 7 of the address is 0. Fail and address fields of an SRAM that did not
+fail, or was not enabled, read 0. The status fields cross from clk to tck through synchronizers: the
+per-SRAM fields only change while done is 0, so they are read once the synchronized done is 1.
+
+BIST sequence
+=============
+
+1. The TAP loads BIST_RUN with 1. The request crosses to clk.
+2. On the rising edge of the synchronized request, the block becomes *waiting*. The ingest closes the
+   current block, if it holds a token, as on ``s_axis_tlast`` but without BFINAL, and holds
+   ``s_axis_tready`` low. The blocks in flight drain to the output. Output bits of the open stream
+   that do not fill a beat stay in the packer. If TEST_SETUP bit 10 is set, the encoder is reset at
+   once instead, for an output that never drains: tokens and output bits held in the block are
+   dropped as on ``rst_n``, and the next output beat starts a new stream.
+3. Once the encoder is idle the run starts (*running*): the SRAM select changes, every SRAM enable is
+   held off for 16 cycles, and March C- runs on the enabled SRAMs. At the end the select changes back
+   and the enables are held off for 16 cycles again.
+4. The histograms are cleared (128 cycles), and *done* is set with the results.
+5. The block stays held with its results until the TAP drops the request. Then done and the results
+   clear, and ``s_axis_tready`` returns. The stream that was open continues.
+
+A new run starts only on a rising edge of the synchronized request that the clk side has seen, so a
+request that is still high after a reset does not start a second run.
+
+Resets
+======
+
+Each domain has its own reset. No port accepts a transfer while the logic behind it is in reset:
+``s_axis_tready``, ``m_axis_tvalid`` and ``cfg_ack`` are low, and ``tdo_en`` is low.
+
+===========  ========  =========================================================================
+Reset        Domain    A reset of this domain alone
+===========  ========  =========================================================================
+rst_n        clk       Encoder, registers and BIST sequencer return to idle. Tokens and output
+                       bits held in the block are dropped, and the next output beat starts a new
+                       stream. ``s_axis_tready`` and ``m_axis_tvalid`` are low. Counters, SCRATCH
+                       and HEADER_MAX clear. After the synchronizer releases, every SRAM enable is
+                       held off for 16 cycles, then both histograms are cleared (128 cycles) before
+                       the first token is taken. A register request waits, unacknowledged, until the
+                       clear ends. A running BIST stops, but a finished run's results stay until the
+                       next start or until the TAP drops the request.
+cfg_rst_n    cfg_clk   The front end drops its request and ``cfg_ack``. The clk side finishes an
+                       access that it had started and returns to idle when it sees the request low.
+                       A request that was not yet acknowledged is lost and must be repeated.
+trst_n       tck       The TAP goes to Test-Logic-Reset at once, with or without ``tck``, with
+                       IDCODE selected and TEST_SETUP at its reset value. The BIST request drops,
+                       so a running BIST stops, the block resumes traffic as in step 5, and
+                       BIST_STATUS reads not done.
+===========  ========  =========================================================================
+
+``trst_n`` must be low at power-up, or the TAP must be reset by five ``tck`` cycles with ``tms``
+high, before BIST can be trusted. ``rst_n`` and ``cfg_rst_n`` are asserted for at least two cycles of
+their clocks.
