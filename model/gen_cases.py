@@ -1,0 +1,480 @@
+#!/usr/bin/env python3
+"""Writes the test cases of tests/cases from named seeds and checks every one with zlib."""
+
+import argparse
+import dataclasses
+import random
+import sys
+from pathlib import Path
+
+import dhe_model as model
+
+LENGTH_SYMBOLS = range(257, 286)
+LITERAL_AND_LENGTH = list(range(256)) + list(LENGTH_SYMBOLS)
+
+
+class StreamBuilder:
+    """Appends the tokens of one stream at a time and keeps every match inside its history."""
+
+    def __init__(self):
+        self.tokens = []
+        self.produced = 0
+
+    def literal(self, byte, reserved=0):
+        self.tokens.append(model.InputToken(model.literal_word(byte) | reserved << 8))
+        self.produced += 1
+
+    def match(self, length, distance, reserved=0):
+        if distance > self.produced:
+            raise model.ModelError(f"distance {distance} beyond {self.produced} bytes of history")
+        self.tokens.append(model.InputToken(model.match_word(length, distance) | reserved << 23))
+        self.produced += length
+
+    def end(self):
+        self.tokens[-1] = dataclasses.replace(self.tokens[-1], last=True)
+        self.produced = 0
+
+    def pause(self):
+        self.tokens[-1] = dataclasses.replace(self.tokens[-1], bist=True)
+
+
+def random_length(rng, symbol):
+    if symbol == 285:
+        return 258
+    index = symbol - 257
+    span = 1 << model.LENGTH_EXTRA[index]
+    if symbol == 284:
+        span -= 1
+    return model.LENGTH_BASE[index] + rng.randrange(span)
+
+
+def random_distance(rng, symbol, produced):
+    base = model.DISTANCE_BASE[symbol]
+    top = min(base + (1 << model.DISTANCE_EXTRA[symbol]) - 1, produced)
+    return rng.randint(base, top)
+
+
+def reachable_distances(produced):
+    return [symbol for symbol in range(model.DISTANCE_SYMBOLS)
+            if model.DISTANCE_BASE[symbol] <= produced]
+
+
+def random_tokens(builder, rng, count, match_share, longest=258, alphabet=256, reserved=False):
+    """Literals and matches with distances spread over the reachable distance symbols."""
+    for _ in range(count):
+        junk = rng.getrandbits(8) if reserved and rng.random() < 0.5 else 0
+        if builder.produced and rng.random() < match_share:
+            symbol = rng.choice(reachable_distances(builder.produced))
+            distance = random_distance(rng, symbol, builder.produced)
+            builder.match(rng.randint(3, longest), distance, junk)
+        elif junk:
+            builder.literal(rng.randrange(alphabet), junk << 15 | rng.getrandbits(15))
+        else:
+            builder.literal(rng.randrange(alphabet))
+
+
+# Workload
+
+WORKLOAD_STREAMS = ((4096, 2000), (4096, 4096, 2000), (4096, 2500), (4096, 2048))
+
+
+def workload_block(builder, rng, size):
+    """Every literal/length symbol about equally often, distance symbols kept level."""
+    plan = LITERAL_AND_LENGTH * (size // len(LITERAL_AND_LENGTH))
+    plan += rng.sample(LITERAL_AND_LENGTH, size % len(LITERAL_AND_LENGTH))
+    rng.shuffle(plan)
+    if builder.produced == 0:
+        first_literal = next(index for index, symbol in enumerate(plan) if symbol < 256)
+        plan[0], plan[first_literal] = plan[first_literal], plan[0]
+
+    distance_use = [0] * model.DISTANCE_SYMBOLS
+    for symbol in plan:
+        if symbol < 256:
+            builder.literal(symbol)
+            continue
+        reachable = reachable_distances(builder.produced)
+        least = min(distance_use[distance] for distance in reachable)
+        distance = rng.choice([each for each in reachable if distance_use[each] == least])
+        distance_use[distance] += 1
+        builder.match(random_length(rng, symbol), random_distance(rng, distance, builder.produced))
+
+
+def workload(rng):
+    builder = StreamBuilder()
+    for sizes in WORKLOAD_STREAMS:
+        for size in sizes:
+            workload_block(builder, rng, size)
+        builder.end()
+    return builder.tokens
+
+
+def check_workload(tokens, result):
+    """Every block full or stream-ending with 2,000 tokens, every symbol used in every block."""
+    for index, block in enumerate(result.blocks):
+        if block.tokens != model.BLOCK_TOKENS and not (block.final and block.tokens >= 2000):
+            raise model.ModelError(f"workload block {index} holds {block.tokens} tokens")
+        datas = [token.data for token in tokens[block.first_token:block.last_token + 1]]
+        literal_counts, distance_counts = model.block_histograms(datas)
+        if not all(literal_counts) or not all(distance_counts):
+            raise model.ModelError(f"workload block {index} leaves a symbol unused")
+
+
+# Random
+
+def random_case(rng):
+    sizes = [rng.randint(4097, 6000)]
+    sizes += [rng.randint(1, 40) for _ in range(4)]
+    sizes += [rng.randint(41, 2000) for _ in range(2)]
+    rng.shuffle(sizes)
+    builder = StreamBuilder()
+    for number, size in enumerate(sizes):
+        style = number % 3
+        if style == 0:
+            random_tokens(builder, rng, size, 0.08, longest=12, reserved=True)
+        elif style == 1:
+            random_tokens(builder, rng, size, 0.85, reserved=True)
+        else:
+            random_tokens(builder, rng, size, 0.4, longest=40, alphabet=24, reserved=True)
+        builder.end()
+    return builder.tokens
+
+
+# Short blocks
+
+def short_blocks(rng):
+    sizes = [1, 2, 3, 300] + [rng.randint(1, 300) for _ in range(12)]
+    rng.shuffle(sizes)
+    builder = StreamBuilder()
+    for size in sizes:
+        random_tokens(builder, rng, size, rng.choice((0.1, 0.5, 0.9)))
+        builder.end()
+    random_tokens(builder, rng, model.BLOCK_TOKENS + 1, 0.3)
+    builder.end()
+    return builder.tokens
+
+
+# Sparse alphabets
+
+def matches_for(builder, total, distance):
+    """Matches of one distance until the stream holds total bytes, 258 at a time."""
+    while builder.produced < total:
+        length = min(258, total - builder.produced)
+        if length < 3:
+            builder.literal(0)
+            continue
+        builder.match(length, distance)
+
+
+def sparse(rng):
+    builder = StreamBuilder()
+
+    # Zero page: distance symbol 0 only, padded with symbol 1
+    builder.literal(0)
+    matches_for(builder, 8192, 1)
+    builder.end()
+
+    # Period 2: distance symbol 1 only, padded with symbol 2
+    builder.literal(0x55)
+    builder.literal(0xAA)
+    matches_for(builder, 8192, 2)
+    builder.end()
+
+    # Distance symbol 1 with other lengths and literals between
+    builder.literal(0x31)
+    builder.literal(0x32)
+    for _ in range(150):
+        builder.match(rng.randint(3, 258), 2)
+        builder.literal(rng.randrange(256))
+    builder.end()
+
+    # Distance symbol 2 only: max_code 2, padded with symbol 0
+    for byte in (1, 2, 3):
+        builder.literal(byte)
+    for _ in range(100):
+        builder.match(rng.randint(3, 30), 3)
+    builder.end()
+
+    # Distance symbol 5 only, padded with symbol 0
+    for _ in range(8):
+        builder.literal(rng.randrange(256))
+    for _ in range(100):
+        builder.match(rng.randint(3, 100), rng.choice((7, 8)))
+        if rng.random() < 0.3:
+            builder.literal(rng.randrange(256))
+    builder.end()
+
+    # Literals only
+    for _ in range(500):
+        builder.literal(rng.randrange(256))
+    builder.end()
+
+    # One token
+    builder.literal(0x5A)
+    builder.end()
+
+    # One literal value
+    for _ in range(600):
+        builder.literal(0x41)
+    builder.end()
+    return builder.tokens
+
+
+# Neighbouring symbols
+
+NEIGHBOUR_ORDERS = ((3, 2), (0, 1), (1, 1), (2, 3), (1, 0), (0, 3))
+
+
+def neighbours(rng):
+    builder = StreamBuilder()
+    for _ in range(64):
+        builder.literal(rng.randrange(256))
+
+    # Literal pairs within one histogram word
+    for word in range(64):
+        for first, second in NEIGHBOUR_ORDERS:
+            builder.literal(4 * word + first)
+            builder.literal(4 * word + second)
+
+    # Length pairs within one word, the end-of-block word included
+    for word in range(64, 72):
+        symbols = [symbol for symbol in range(4 * word, 4 * word + 4) if symbol in LENGTH_SYMBOLS]
+        for first in symbols:
+            for second in symbols:
+                builder.match(random_length(rng, first), rng.randint(1, 64))
+                builder.match(random_length(rng, second), rng.randint(1, 64))
+
+    # Distance pairs within one word, after enough history for every distance
+    matches_for(builder, 32768, 1)
+    for word in range(8):
+        symbols = [symbol for symbol in range(4 * word, 4 * word + 4)
+                   if symbol < model.DISTANCE_SYMBOLS]
+        for first, second in zip(symbols, reversed(symbols)):
+            for symbol in (first, second):
+                builder.match(rng.randint(3, 258), random_distance(rng, symbol, builder.produced))
+
+    # Lengths 3 and 4 just before end-of-block
+    builder.match(3, 1)
+    builder.match(4, 1)
+    builder.end()
+    for _ in range(3):
+        builder.literal(rng.randrange(256))
+        builder.match(3, 1)
+        builder.match(4, 2)
+        builder.end()
+
+    # Three full blocks of symbol 285 across the histogram swaps
+    builder.literal(0)
+    for _ in range(3 * model.BLOCK_TOKENS - 1):
+        builder.match(258, 1)
+    builder.end()
+    return builder.tokens
+
+
+# Wide codes
+
+WIDE_LENGTHS = range(273, 285)
+WIDE_DISTANCES = range(24, 30)
+WIDE_STRETCH = 40
+CHEAP_LENGTHS = 16
+
+
+def geometric(rng, limit):
+    """0 with probability 1/2, 1 with 1/4, and so on up to limit."""
+    value = 0
+    while value < limit and rng.random() < 0.5:
+        value += 1
+    return value
+
+
+def cheap_token(builder, rng):
+    """Short matches whose length and distance symbol counts halve from one symbol to the
+    next, so both trees become deep chains and the rare symbols of the stretch sit at their
+    bottom."""
+    length = model.LENGTH_BASE[geometric(rng, CHEAP_LENGTHS - 1)]
+    distance = random_distance(rng, geometric(rng, 9), builder.produced)
+    builder.match(length, distance)
+
+
+def wide_block(builder, rng, size):
+    """One stretch of wide matches in the middle of a block of cheap ones."""
+    start = size // 2
+    count = 0
+    for index in range(size):
+        if not start <= index < start + WIDE_STRETCH:
+            cheap_token(builder, rng)
+            continue
+        length = random_length(rng, WIDE_LENGTHS[count % len(WIDE_LENGTHS)])
+        distance = random_distance(rng, WIDE_DISTANCES[count % len(WIDE_DISTANCES)],
+                                   builder.produced)
+        builder.match(length, distance)
+        count += 1
+
+
+def wide_codes(rng):
+    builder = StreamBuilder()
+    for sizes in ((model.BLOCK_TOKENS, 2000), (3000,)):
+        # History for distance symbol 29 first
+        builder.literal(rng.randrange(256))
+        for _ in range(128):
+            builder.match(258, 1)
+        wide_block(builder, rng, sizes[0] - 129)
+        for size in sizes[1:]:
+            wide_block(builder, rng, size)
+        builder.end()
+    return builder.tokens
+
+
+def wide_tokens(tokens):
+    """Indices of the stretch tokens, the only matches with distance symbol 24 or above."""
+    indices = []
+    for index, token in enumerate(tokens):
+        _, length, distance = model.token_fields(token.data)
+        if length and model.distance_symbol(distance)[0] >= WIDE_DISTANCES.start:
+            indices.append(index)
+    return indices
+
+
+def token_bits(tokens, result, indices):
+    """Coded bits of the given tokens under their own block's codes."""
+    block_of = {}
+    for block in result.blocks:
+        for index in range(block.first_token, block.last_token + 1):
+            block_of[index] = block
+    total = 0
+    for index in indices:
+        block = block_of[index]
+        literal, length, distance = model.token_fields(tokens[index].data)
+        if length == 0:
+            total += block.literal_code.lengths[literal]
+            continue
+        symbol, extra, _ = model.length_symbol(length)
+        total += block.literal_code.lengths[symbol] + extra
+        symbol, extra, _ = model.distance_symbol(distance)
+        total += block.distance_code.lengths[symbol] + extra
+    return total
+
+
+# BIST pauses
+
+def bist_traffic(rng):
+    builder = StreamBuilder()
+
+    # Mid-block, then a one-token block, then mid-block again
+    random_tokens(builder, rng, 700, 0.4)
+    builder.pause()
+    random_tokens(builder, rng, 1, 0.4)
+    builder.pause()
+    random_tokens(builder, rng, 1100, 0.4)
+    builder.pause()
+    random_tokens(builder, rng, 699, 0.4)
+    builder.end()
+
+    # On the 4,096th token, mid-block, and on the stream's last token
+    random_tokens(builder, rng, model.BLOCK_TOKENS, 0.3)
+    builder.pause()
+    random_tokens(builder, rng, 300, 0.3)
+    builder.pause()
+    random_tokens(builder, rng, 300, 0.3)
+    builder.pause()
+    builder.end()
+
+    # On a stream's first token
+    random_tokens(builder, rng, 1, 0.5)
+    builder.pause()
+    random_tokens(builder, rng, 199, 0.5)
+    builder.end()
+
+    # On a one-token stream
+    random_tokens(builder, rng, 1, 0.5)
+    builder.pause()
+    builder.end()
+    return builder.tokens
+
+
+# After reset
+
+def after_reset(rng):
+    builder = StreamBuilder()
+    for size in (1, 8, 60, 200, 30, 500):
+        random_tokens(builder, rng, size, 0.4)
+        builder.end()
+    return builder.tokens
+
+
+CASES = {
+    "workload": workload,
+    "random": random_case,
+    "short_blocks": short_blocks,
+    "sparse": sparse,
+    "neighbours": neighbours,
+    "wide_codes": wide_codes,
+    "bist_traffic": bist_traffic,
+    "after_reset": after_reset,
+}
+
+
+def build_case(name):
+    """Tokens and model result of one case, after its checks."""
+    rng = random.Random(f"dhe-{name}")
+    tokens = CASES[name](rng)
+    result = model.encode_case(tokens)
+    model.check_decode(tokens, result.beats)
+
+    figures = {}
+    if name == "workload":
+        check_workload(tokens, result)
+        figures["worst header"] = model.worst_header(result.blocks)[0]
+    if name == "wide_codes":
+        stretches = wide_tokens(tokens)
+        average = token_bits(tokens, result, stretches) / len(stretches)
+        if average <= 32:
+            raise model.ModelError(f"wide_codes stretches average {average:.1f} bits a token")
+        figures["stretch bits per token"] = round(average, 1)
+    return tokens, result, figures
+
+
+def main(arguments=None):
+    parser = argparse.ArgumentParser(description="Write the test cases of tests/cases.")
+    parser.add_argument("--output", type=Path, default=model.CASES_DIR)
+    parser.add_argument("--check", action="store_true",
+                        help="compare the files in the output folder instead of writing them")
+    parser.add_argument("names", nargs="*", default=list(CASES), metavar="case")
+    options = parser.parse_args(arguments)
+
+    failures = 0
+    for name in options.names:
+        if name not in CASES:
+            print(f"error: unknown case {name}", file=sys.stderr)
+            failures += 1
+            continue
+        try:
+            tokens, result, figures = build_case(name)
+        except model.ModelError as error:
+            print(f"error: {name}: {error}", file=sys.stderr)
+            failures += 1
+            continue
+
+        texts = model.case_texts(tokens, result)
+        paths = model.case_files(name, options.output)
+        if options.check:
+            stale = [str(paths[kind]) for kind in texts
+                     if not paths[kind].is_file() or paths[kind].read_text() != texts[kind]]
+            for path in stale:
+                print(f"error: {path} is missing or differs from the model", file=sys.stderr)
+            failures += bool(stale)
+            figures["files"] = "differ" if stale else "current"
+        else:
+            options.output.mkdir(parents=True, exist_ok=True)
+            for kind, text in texts.items():
+                paths[kind].write_text(text)
+
+        size = sum(len(text) for text in texts.values())
+        extra = "".join(f", {key} {value}" for key, value in figures.items())
+        print(f"{name}: {len(tokens)} tokens, {sum(block.final for block in result.blocks)} "
+              f"streams, {len(result.blocks)} blocks, {len(result.beats)} beats, "
+              f"{size // 1024} KiB, zlib decode matches{extra}")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
