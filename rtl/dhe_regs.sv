@@ -1,0 +1,187 @@
+// Register map and counters on clk
+// We take a register access from the front end once its synchronized request is seen, with the
+// address and data passed as held data, perform it in one cycle and raise the acknowledge with the
+// read data held until the request falls. Counters and header times are updated from the datapath
+// events, and a COUNT_CLEAR in the same cycle as an event wins over it.
+module dhe_regs (
+  input  logic        clk,
+  input  logic        rst,
+
+  // Access from the cfg_clk domain
+  input  logic        access_request,
+  input  logic        access_write,
+  input  logic [7:0]  access_address,
+  input  logic [31:0] access_write_data,
+  output logic        access_acknowledge,
+  output logic [31:0] access_read_data,
+
+  // Datapath events and status
+  input  logic        token_taken,
+  input  logic        block_sent,
+  input  logic [3:0]  beat_bytes,
+  input  logic        output_stall,
+  input  logic        header_cycles_valid,
+  input  logic [11:0] header_cycles,
+  input  logic [5:0]  status
+);
+
+  localparam logic [31:0] ID_VALUE = 32'h4448_4501;
+
+  localparam logic [7:0] ADDRESS_ID = 8'h00;
+  localparam logic [7:0] ADDRESS_CONTROL = 8'h01;
+  localparam logic [7:0] ADDRESS_STATUS = 8'h02;
+  localparam logic [7:0] ADDRESS_SCRATCH = 8'h03;
+  localparam logic [7:0] ADDRESS_TOKENS_IN = 8'h04;
+  localparam logic [7:0] ADDRESS_BLOCKS_OUT = 8'h05;
+  localparam logic [7:0] ADDRESS_BYTES_OUT = 8'h06;
+  localparam logic [7:0] ADDRESS_STALL_CYCLES = 8'h07;
+  localparam logic [7:0] ADDRESS_HEADER_LAST = 8'h08;
+  localparam logic [7:0] ADDRESS_HEADER_MAX = 8'h09;
+
+  // Request crossing
+  logic request;
+
+  dhe_sync #(.WIDTH(1)) u_request_sync (
+    .clk      (clk),
+    .rst      (rst),
+    .data_in  (access_request),
+    .data_out (request)
+  );
+
+  // Handshake
+  // No access starts while the histograms are cleared (status bit 1).
+  typedef enum logic [1:0] {
+    ACCESS_IDLE,
+    ACCESS_PERFORM,
+    ACCESS_ACKNOWLEDGE
+  } access_state_t;
+
+  access_state_t state;
+  logic          start;
+  logic          write;
+  logic [7:0]    address;
+  logic [31:0]   write_data;
+
+  assign start = state == ACCESS_IDLE && request && !status[1];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= ACCESS_IDLE;
+      access_acknowledge <= 1'b0;
+    end else begin
+      case (state)
+        ACCESS_IDLE: begin
+          if (start) begin
+            state <= ACCESS_PERFORM;
+          end
+        end
+        ACCESS_PERFORM: begin
+          state <= ACCESS_ACKNOWLEDGE;
+          access_acknowledge <= 1'b1;
+        end
+        ACCESS_ACKNOWLEDGE: begin
+          if (!request) begin
+            state <= ACCESS_IDLE;
+            access_acknowledge <= 1'b0;
+          end
+        end
+        default: begin
+          state <= ACCESS_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      write <= access_write;
+      address <= access_address;
+      write_data <= access_write_data;
+    end
+  end
+
+  // Write decode
+  logic perform;
+  logic write_control;
+  logic write_scratch;
+  logic count_clear;
+
+  assign perform = state == ACCESS_PERFORM;
+  assign write_control = perform && write && address == ADDRESS_CONTROL;
+  assign write_scratch = perform && write && address == ADDRESS_SCRATCH;
+  assign count_clear = write_control && write_data[0];
+
+  // Registers
+  logic [31:0] scratch;
+  logic [31:0] tokens_in;
+  logic [31:0] blocks_out;
+  logic [31:0] bytes_out;
+  logic [31:0] stall_cycles;
+  logic [11:0] header_last;
+  logic [11:0] header_max;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scratch <= '0;
+    end else if (write_scratch) begin
+      scratch <= write_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || count_clear) begin
+      tokens_in <= '0;
+      blocks_out <= '0;
+      bytes_out <= '0;
+      stall_cycles <= '0;
+    end else begin
+      tokens_in <= tokens_in + 32'(token_taken);
+      blocks_out <= blocks_out + 32'(block_sent);
+      bytes_out <= bytes_out + 32'(beat_bytes);
+      stall_cycles <= stall_cycles + 32'(output_stall);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      header_last <= '0;
+    end else if (header_cycles_valid) begin
+      header_last <= header_cycles;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || count_clear) begin
+      header_max <= '0;
+    end else if (header_cycles_valid && header_cycles > header_max) begin
+      header_max <= header_cycles;
+    end
+  end
+
+  // Read data, taken in the cycle of the access and held until the request falls
+  logic [31:0] read_value;
+
+  always_comb begin
+    case (address)
+      ADDRESS_ID:           read_value = ID_VALUE;
+      ADDRESS_STATUS:       read_value = {25'd0, status[5:3], 1'b0, status[2:0]};
+      ADDRESS_SCRATCH:      read_value = scratch;
+      ADDRESS_TOKENS_IN:    read_value = tokens_in;
+      ADDRESS_BLOCKS_OUT:   read_value = blocks_out;
+      ADDRESS_BYTES_OUT:    read_value = bytes_out;
+      ADDRESS_STALL_CYCLES: read_value = stall_cycles;
+      ADDRESS_HEADER_LAST:  read_value = {20'd0, header_last};
+      ADDRESS_HEADER_MAX:   read_value = {20'd0, header_max};
+      default:              read_value = 32'd0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      access_read_data <= '0;
+    end else if (perform) begin
+      access_read_data <= write ? 32'd0 : read_value;
+    end
+  end
+
+endmodule
