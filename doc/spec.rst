@@ -176,10 +176,11 @@ port. It falls only while the output is stalled, while coded tokens average more
 
 **Header latency.** The header of a block leaves within 2,048 cycles, counted from the later of two
 cycles: the one in which the block's last token is taken, and the one in which the previous block's
-last code bit leaves on ``m_axis`` (when the previous block is in the same stream). A bit leaves in
-the cycle in which the beat that holds it is taken (``m_axis_tvalid`` and ``m_axis_tready``). The
-header's last bit is the last bit of its run-length coded lengths. For full blocks at full rate this
-is the block's last token. After the header, the block's tokens are coded at two per cycle.
+last code bit leaves on ``m_axis``. The previous block is the one before it on the output, in the
+same stream or not. A bit leaves in the cycle in which the beat that holds it is taken
+(``m_axis_tvalid`` and ``m_axis_tready``). The header's last bit is the last bit of its run-length
+coded lengths. For full blocks at full rate the count starts at the block's last token. After the
+header, the block's tokens are coded at two per cycle.
 
 **Short blocks.** One header builder serves every block, and a block's histogram is released only
 when the builder starts on it. Blocks shorter than the header time (about 1,800 cycles) therefore
