@@ -2,7 +2,7 @@
 package dhe_pkg;
 
   // Sorting network width, 6 to 12
-  parameter int SORT_WIDTH = 8;
+  parameter int SORT_WIDTH = 6;
 
   // Alphabets
   parameter int LITERAL_SYMBOLS = 286;
