@@ -217,9 +217,20 @@ module dhe_packer
   always_ff @(posedge clk) begin
     if (emit) begin
       out_data[out_write] <= beat_data;
+      out_size[out_write] <= beat_size;
+    end
+  end
+
+  // tkeep and tlast are known from reset on, valid or not
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int entry = 0; entry < 2; entry++) begin
+        out_keep[entry] <= 8'd0;
+        out_last[entry] <= 1'b0;
+      end
+    end else if (emit) begin
       out_keep[out_write] <= beat_keep;
       out_last[out_write] <= beat_last;
-      out_size[out_write] <= beat_size;
     end
   end
 

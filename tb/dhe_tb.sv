@@ -1,0 +1,963 @@
+`timescale 1ns/1ps
+// Self-checking bench of dhe against the model's cases, with the register port, TAP and BIST
+module dhe_tb;
+
+  import dhe_tb_report::*;
+
+  localparam realtime SAMPLE_LEAD = 0.02;
+  localparam realtime CFG_HALF_PERIOD = 5.0;
+  localparam realtime WATCHDOG = 1_000_000.0;
+
+  // After rst_n the SRAM enables stay off for 16 cycles, then the histograms clear for 128
+  localparam int CLEAR_CYCLES = 144;
+  localparam int HEADER_LIMIT = 2048;
+  localparam int BIST_POLLS = 2000;
+  localparam int TAP_BITS = 2048;
+
+  // Register map
+  localparam logic [7:0] REG_ID = 8'h00;
+  localparam logic [7:0] REG_CONTROL = 8'h01;
+  localparam logic [7:0] REG_STATUS = 8'h02;
+  localparam logic [7:0] REG_SCRATCH = 8'h03;
+  localparam logic [7:0] REG_TOKENS_IN = 8'h04;
+  localparam logic [7:0] REG_BLOCKS_OUT = 8'h05;
+  localparam logic [7:0] REG_BYTES_OUT = 8'h06;
+  localparam logic [7:0] REG_STALL_CYCLES = 8'h07;
+  localparam logic [7:0] REG_HEADER_LAST = 8'h08;
+  localparam logic [7:0] REG_HEADER_MAX = 8'h09;
+  localparam logic [31:0] ID_VALUE = 32'h4448_4501;
+  localparam logic [31:0] STATUS_IDLE = 32'h0000_0001;
+  localparam logic [31:0] STATUS_BIST_DONE = 32'h0000_0005;
+
+  // TAP instructions
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_BIST_RUN = 4'b1000;
+  localparam logic [3:0] IR_BIST_STATUS = 4'b1001;
+  localparam logic [3:0] IR_TEST_SETUP = 4'b1010;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+  localparam logic [31:0] IDCODE_VALUE = 32'h1DE5_0001;
+  localparam logic [15:0] TEST_SETUP_RESET = 16'h03ff;
+
+  // Ports
+  logic        clk;
+  logic        sample;
+  logic        rst_n;
+  logic [31:0] s_axis_tdata;
+  logic        s_axis_tvalid;
+  logic        s_axis_tlast;
+  logic        s_axis_tready;
+  logic [63:0] m_axis_tdata;
+  logic [7:0]  m_axis_tkeep;
+  logic        m_axis_tvalid;
+  logic        m_axis_tlast;
+  logic        m_axis_tready;
+  logic        cfg_clk;
+  logic        cfg_rst_n;
+  logic        cfg_req;
+  logic        cfg_we;
+  logic [7:0]  cfg_addr;
+  logic [31:0] cfg_wdata;
+  logic [31:0] cfg_rdata;
+  logic        cfg_ack;
+  logic        tck;
+  logic        trst_n;
+  logic        tms;
+  logic        tdi;
+  logic        tdo;
+  logic        tdo_en;
+  logic        test_mode;
+  logic        scan_en;
+  logic [23:0] scan_in;
+  logic [23:0] scan_out;
+
+  dhe dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tready (s_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tkeep  (m_axis_tkeep),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tready (m_axis_tready),
+    .cfg_clk       (cfg_clk),
+    .cfg_rst_n     (cfg_rst_n),
+    .cfg_req       (cfg_req),
+    .cfg_we        (cfg_we),
+    .cfg_addr      (cfg_addr),
+    .cfg_wdata     (cfg_wdata),
+    .cfg_rdata     (cfg_rdata),
+    .cfg_ack       (cfg_ack),
+    .tck           (tck),
+    .trst_n        (trst_n),
+    .tms           (tms),
+    .tdi           (tdi),
+    .tdo           (tdo),
+    .tdo_en        (tdo_en),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  dhe_tb_streams u_streams (
+    .clk           (clk),
+    .sample        (sample),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tready (s_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tkeep  (m_axis_tkeep),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tready (m_axis_tready)
+  );
+
+  dhe_tb_cfg_host u_cfg (
+    .cfg_clk   (cfg_clk),
+    .cfg_rst_n (cfg_rst_n),
+    .cfg_req   (cfg_req),
+    .cfg_we    (cfg_we),
+    .cfg_addr  (cfg_addr),
+    .cfg_wdata (cfg_wdata),
+    .cfg_rdata (cfg_rdata),
+    .cfg_ack   (cfg_ack)
+  );
+
+  dhe_tb_tap_host u_tap (
+    .tck    (tck),
+    .tms    (tms),
+    .tdi    (tdi),
+    .trst_n (trst_n),
+    .tdo    (tdo),
+    .tdo_en (tdo_en)
+  );
+
+  // Encoder clock with a sampling strobe just ahead of each rising edge
+  initial begin
+    real period;
+    period = 1.176;
+    void'($value$plusargs("period_ns=%f", period));
+    if (period < 0.2) begin
+      fatal($sformatf("period_ns %f is too short for the sampling strobe", period));
+    end
+    clk = 1'b0;
+    sample = 1'b0;
+    #(0.31);
+    forever begin
+      #(period / 2.0 - SAMPLE_LEAD) sample = 1'b1;
+      #(SAMPLE_LEAD);
+      clk = 1'b1;
+      sample = 1'b0;
+      #(period / 2.0) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    cfg_clk = 1'b0;
+    #(2.37);
+    forever begin
+      cfg_clk = 1'b1;
+      #(CFG_HALF_PERIOD) cfg_clk = 1'b0;
+      #(CFG_HALF_PERIOD);
+    end
+  end
+
+  // Power-up with every domain in reset
+  initial begin
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+  end
+
+  initial begin
+    #(WATCHDOG);
+    fatal("watchdog: the run did not end");
+  end
+
+  // Bench state
+  int release_cycle;
+  int span_bound;
+  logic [3:0] instruction;
+  logic bist_request;
+
+  // Register helpers
+  task automatic expect_register(input logic [7:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    u_cfg.read(address, value);
+    if (value !== expected) begin
+      error($sformatf("%s: register %h reads %h, expected %h", what, address, value, expected));
+    end
+  endtask
+
+  function automatic void check_within(input logic [31:0] value, input int low, input int high, input string what);
+    if ($isunknown(value) || value < low || value > high) begin
+      error($sformatf("%s reads %0d, expected %0d to %0d", what, value, low, high));
+    end
+  endfunction
+
+  task automatic expect_register_within(input logic [7:0] address, input int low, input int high, input string what);
+    logic [31:0] value;
+    u_cfg.read(address, value);
+    check_within(value, low, high, what);
+  endtask
+
+  task automatic clear_counters();
+    u_cfg.write(REG_CONTROL, 32'h1);
+    u_streams.clear_totals();
+    span_bound = 0;
+  endtask
+
+  // Counters against the traffic since the last clear, after it has drained
+  task automatic check_counters(input string what, input int blocks);
+    expect_register(REG_TOKENS_IN, u_streams.tokens_taken, {what, ", TOKENS_IN"});
+    expect_register(REG_BLOCKS_OUT, blocks, {what, ", BLOCKS_OUT"});
+    expect_register(REG_BYTES_OUT, u_streams.bytes_taken, {what, ", BYTES_OUT"});
+    expect_register(REG_STALL_CYCLES, u_streams.stall_cycles, {what, ", STALL_CYCLES"});
+    expect_register(REG_STATUS, STATUS_IDLE, {what, ", STATUS"});
+    check_header_registers(what);
+  endtask
+
+  // The header time counted inside lies between the block's last token and the beat holding
+  // the header's end, so the case's stamps bound it from above.
+  task automatic check_header_registers(input string what);
+    logic [31:0] last;
+    logic [31:0] largest;
+    int bound;
+    bound = u_streams.header_span(u_streams.block_count - 1);
+    u_cfg.read(REG_HEADER_LAST, last);
+    u_cfg.read(REG_HEADER_MAX, largest);
+    if ($isunknown({last, largest}) || last == 0 || last > bound || largest < last || largest > span_bound) begin
+      error($sformatf("%s: HEADER_LAST %0d and HEADER_MAX %0d against a last block bound of %0d and a bound of %0d",
+                      what, last, largest, bound, span_bound));
+    end
+  endtask
+
+  // TAP helpers
+  task automatic load_instruction(input logic [3:0] code);
+    logic [TAP_BITS-1:0] captured;
+    u_tap.scan(1'b1, 4, TAP_BITS'(code), 0, captured);
+    if (captured[3:0] !== 4'b0001) begin
+      error($sformatf("Capture-IR gave %b, expected 0001", captured[3:0]));
+    end
+    instruction = code;
+  endtask
+
+  task automatic select_instruction(input logic [3:0] code);
+    if (instruction !== code) begin
+      load_instruction(code);
+    end
+  endtask
+
+  task automatic scan_data(input int length, input logic [TAP_BITS-1:0] data, output logic [TAP_BITS-1:0] captured);
+    u_tap.scan(1'b0, length, data, 0, captured);
+  endtask
+
+  task automatic after_tap_reset();
+    instruction = IR_IDCODE;
+    bist_request = 1'b0;
+  endtask
+
+  task automatic expect_idcode(input string what);
+    logic [TAP_BITS-1:0] captured;
+    scan_data(32, '0, captured);
+    if (captured[31:0] !== IDCODE_VALUE) begin
+      error($sformatf("%s: IDCODE reads %h", what, captured[31:0]));
+    end
+  endtask
+
+  task automatic write_test_setup(input logic [15:0] value, input logic [15:0] expected, input string what);
+    logic [TAP_BITS-1:0] captured;
+    select_instruction(IR_TEST_SETUP);
+    scan_data(16, TAP_BITS'(value), captured);
+    if (captured[15:0] !== expected) begin
+      error($sformatf("%s: TEST_SETUP captured %h, expected %h", what, captured[15:0], expected));
+    end
+  endtask
+
+  task automatic check_bypass(input string what);
+    logic [TAP_BITS-1:0] captured;
+    logic [15:0] pattern;
+    pattern = 16'b1011_0010_1110_0101;
+    scan_data(17, TAP_BITS'(pattern), captured);
+    if (captured[0] !== 1'b0 || captured[16:1] !== pattern) begin
+      error($sformatf("%s: a one-bit bypass should give %h after a 0, got %h", what, pattern, captured[16:0]));
+    end
+  endtask
+
+  // A data register shifted 8 bits past its length must return the first 8 bits shifted in.
+  // The register is left holding value.
+  task automatic check_length(input int length, input logic [TAP_BITS-1:0] value, input string what);
+    logic [TAP_BITS-1:0] data;
+    logic [TAP_BITS-1:0] captured;
+    data = (value << 8) | TAP_BITS'(8'ha5);
+    scan_data(length + 8, data, captured);
+    if (captured[length +: 8] !== 8'ha5) begin
+      error($sformatf("%s: %0d-bit register passed %h for a5", what, length, captured[length +: 8]));
+    end
+  endtask
+
+  // BIST helpers
+  task automatic set_bist_request(input logic value);
+    logic [TAP_BITS-1:0] captured;
+    select_instruction(IR_BIST_RUN);
+    scan_data(1, TAP_BITS'(value), captured);
+    if (captured[0] !== bist_request) begin
+      error($sformatf("BIST_RUN captured %b, expected %b", captured[0], bist_request));
+    end
+    bist_request = value;
+  endtask
+
+  task automatic read_bist_status(output logic [103:0] status);
+    logic [TAP_BITS-1:0] captured;
+    select_instruction(IR_BIST_STATUS);
+    scan_data(104, '0, captured);
+    status = captured[103:0];
+  endtask
+
+  // Short captures of waiting, running and done until the wanted bit is set
+  task automatic wait_bist_state(input int state_bit, input string what);
+    logic [TAP_BITS-1:0] captured;
+    select_instruction(IR_BIST_STATUS);
+    for (int poll = 0; ; poll++) begin
+      scan_data(3, '0, captured);
+      if ($countones(captured[2:0]) > 1 || $isunknown(captured[2:0])) begin
+        error($sformatf("%s: BIST state bits %b", what, captured[2:0]));
+      end
+      if (captured[state_bit] === 1'b1) begin
+        break;
+      end
+      if (state_bit == 1 && captured[2] === 1'b1) begin
+        fatal($sformatf("%s: BIST done before it was seen running", what));
+      end
+      if (poll > BIST_POLLS) begin
+        fatal($sformatf("%s: BIST state bit %0d not set after %0d captures", what, state_bit, BIST_POLLS));
+      end
+    end
+  endtask
+
+  function automatic void check_bist_status(input logic [103:0] status, input logic [9:0] enabled, input int faulty,
+                                            input int address, input string what);
+    logic [103:0] expected;
+    expected = '0;
+    expected[2] = 1'b1;
+    expected[13:4] = enabled;
+    if (faulty >= 0 && enabled[faulty]) begin
+      expected[3] = 1'b1;
+      expected[14 + faulty] = 1'b1;
+      expected[24 + 8 * faulty +: 8] = 8'(address);
+    end
+    if (status !== expected) begin
+      error($sformatf("%s: BIST_STATUS state %b fail %b done %b fail %b addresses %h, expected %b %b %b %b %h", what,
+                      status[2:0], status[3], status[13:4], status[23:14], status[103:24],
+                      expected[2:0], expected[3], expected[13:4], expected[23:14], expected[103:24]));
+    end
+  endfunction
+
+  // One BIST run from request to release, with its results checked
+  task automatic bist_once(input logic [9:0] enabled, input int faulty, input int address, input string what);
+    logic [103:0] status;
+    set_bist_request(1'b1);
+    wait_bist_state(2, what);
+    read_bist_status(status);
+    check_bist_status(status, enabled, faulty, address, what);
+    expect_register(REG_STATUS, STATUS_BIST_DONE, {what, ", STATUS at done"});
+    set_bist_request(1'b0);
+    read_bist_status(status);
+    if (status !== '0) begin
+      error($sformatf("%s: BIST_STATUS %h after the request fell", what, status));
+    end
+  endtask
+
+  // TRST* with tck stopped while March C- runs
+  task automatic run_bist_abort(input string what);
+    logic [103:0] status;
+    set_bist_request(1'b1);
+    wait_bist_state(1, what);
+    u_tap.reset_by_trst(1'b1, 60.0);
+    after_tap_reset();
+    u_tap.idle(1);
+    expect_idcode({what, ", after TRST*"});
+    read_bist_status(status);
+    if (status !== '0) begin
+      error($sformatf("%s: BIST_STATUS %h after TRST*", what, status));
+    end
+    write_test_setup(TEST_SETUP_RESET, TEST_SETUP_RESET, {what, ", after TRST*"});
+  endtask
+
+  task automatic inject_fault(input string instance_name, input int address, input int bit_index, input bit value);
+    dhe_fault_pkg::stuck_instance = instance_name;
+    dhe_fault_pkg::stuck_address = address;
+    dhe_fault_pkg::stuck_bit = bit_index;
+    dhe_fault_pkg::stuck_value = value;
+    dhe_fault_pkg::stuck_enable = 1'b1;
+  endtask
+
+  task automatic remove_fault();
+    dhe_fault_pkg::stuck_enable = 1'b0;
+  endtask
+
+  // Resets
+  task automatic power_up();
+    repeat (6) @(negedge cfg_clk);
+    u_streams.in_reset = 1'b1;
+    if (cfg_ack !== 1'b0 || tdo_en !== 1'b0) begin
+      error($sformatf("cfg_ack %b and tdo_en %b in reset", cfg_ack, tdo_en));
+    end
+    @(posedge cfg_clk);
+    #(1.0);
+    cfg_rst_n = 1'b1;
+    u_cfg.armed = 1'b1;
+    u_tap.release_trst();
+    u_tap.armed = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    u_streams.in_reset = 1'b0;
+    u_streams.armed = 1'b1;
+    mark_release();
+    u_tap.idle(1);
+    after_tap_reset();
+  endtask
+
+  task automatic pulse_rst_n();
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (4) @(negedge clk);
+    u_streams.in_reset = 1'b1;
+    repeat (8) @(negedge clk);
+    rst_n = 1'b1;
+    u_streams.in_reset = 1'b0;
+    mark_release();
+  endtask
+
+  task automatic mark_release();
+    release_cycle = u_streams.cycle;
+    u_streams.ready_seen = 1'b0;
+    u_streams.clear_totals();
+    span_bound = 0;
+  endtask
+
+  task automatic wait_ready();
+    for (int count = 0; s_axis_tready !== 1'b1; count++) begin
+      @(posedge sample);
+      if (count > 4 * CLEAR_CYCLES + 1000) begin
+        fatal("s_axis_tready did not rise");
+      end
+    end
+  endtask
+
+  task automatic check_clear_time(input string what);
+    for (int count = 0; !u_streams.ready_seen; count++) begin
+      @(negedge clk);
+      if (count > 4 * CLEAR_CYCLES + 1000) begin
+        fatal($sformatf("%s: s_axis_tready did not rise", what));
+      end
+    end
+    if (u_streams.ready_rise_cycle - release_cycle < CLEAR_CYCLES) begin
+      error($sformatf("%s: s_axis_tready rose %0d cycles after rst_n, before the histogram clear could end",
+                      what, u_streams.ready_rise_cycle - release_cycle));
+    end
+  endtask
+
+  // Cases
+  task automatic start_case(input string name, input int gaps, input int ready);
+    u_streams.load_case(name);
+    wait_ready();
+    u_streams.start_case(gaps, ready);
+  endtask
+
+  task automatic finish_case();
+    wait (u_streams.complete);
+    repeat (64) @(posedge sample);
+    u_streams.stop_source();
+    $display("case %s: %0d tokens, %0d beats and %0d blocks", u_streams.case_name, u_streams.token_count,
+             u_streams.beat_count, u_streams.block_count);
+    if (u_streams.worst_span() > span_bound) begin
+      span_bound = u_streams.worst_span();
+    end
+  endtask
+
+  task automatic run_case(input string name, input int gaps, input int ready);
+    start_case(name, gaps, ready);
+    finish_case();
+  endtask
+
+  // Header bound and short-block bound, for runs at full rate with no stall
+  task automatic check_unstalled_case();
+    u_streams.check_headers();
+    u_streams.check_short_block_bound();
+  endtask
+
+  // Shortly after the first and the second block close, their end-of-block codes are still a
+  // header time and a block's coding away, while the third block is open.
+  task automatic check_blocks_in_flight();
+    if (u_streams.block_count < 3 || u_streams.block_last_token(0) != 4095 || !u_streams.block_follows(1)
+        || u_streams.block_last_token(1) > 4095 + 2048 || u_streams.block_follows(2)
+        || u_streams.block_last_token(2) < u_streams.block_last_token(1) + 400) begin
+      fatal("the workload case does not start with a full block, a stream-ending block and a long one");
+    end
+    wait (u_streams.tokens_taken >= u_streams.block_last_token(0) + 100);
+    expect_register(REG_STATUS, 32'h10, "STATUS with one block in flight");
+    wait (u_streams.tokens_taken >= u_streams.block_last_token(1) + 100);
+    expect_register(REG_STATUS, 32'h20, "STATUS with two blocks in flight");
+    expect_register(REG_BLOCKS_OUT, 32'h0, "BLOCKS_OUT before the first end-of-block code");
+  endtask
+
+  // Runs
+  task automatic run_workload();
+    int cycles;
+    int worst;
+    int worst_block;
+    start_case("workload", 0, 100);
+    fork
+      finish_case();
+      check_blocks_in_flight();
+    join
+    cycles = u_streams.intake_cycles();
+    worst = u_streams.worst_header(worst_block);
+    $display("FIGURE tokens_per_cycle %0.4f", real'(u_streams.token_count) / real'(cycles));
+    $display("FIGURE header_cycles %0d", worst);
+    if (u_streams.token_count < cycles) begin
+      error($sformatf("workload: %0d tokens took %0d cycles", u_streams.token_count, cycles));
+    end
+    if (worst > HEADER_LIMIT) begin
+      error($sformatf("workload: header latency %0d cycles at block %0d", worst, worst_block));
+    end
+    check_unstalled_case();
+    check_counters("workload", u_streams.block_count);
+  endtask
+
+  task automatic run_stream(input string name, input int gaps, input int ready);
+    run_case(name, gaps, ready);
+    if (gaps == 0 && ready == 100) begin
+      check_unstalled_case();
+    end
+    check_counters(name, u_streams.block_count);
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] value;
+    logic [31:0] patterns [4];
+    logic [7:0] unmapped [10];
+    int tokens_before;
+    int bytes_before;
+    int tokens_after;
+    int bytes_after;
+    int ended_before;
+    bit open_before;
+
+    // Identity, scratch and control
+    expect_register(REG_ID, ID_VALUE, "ID");
+    patterns = '{32'h0000_0000, 32'hffff_ffff, 32'ha5c3_5a3c, 32'h0123_4567};
+    foreach (patterns[index]) begin
+      u_cfg.write(REG_SCRATCH, patterns[index]);
+      expect_register(REG_SCRATCH, patterns[index], "SCRATCH");
+    end
+    expect_register(REG_CONTROL, 32'h0, "CONTROL");
+    u_cfg.write(REG_CONTROL, 32'hffff_fffe);
+    expect_register(REG_CONTROL, 32'h0, "CONTROL after a write");
+    expect_register(REG_STATUS, STATUS_IDLE, "STATUS after reset");
+    for (logic [7:0] address = REG_TOKENS_IN; address <= REG_STALL_CYCLES; address++) begin
+      expect_register(address, 32'h0, "counter after reset");
+    end
+    expect_register(REG_HEADER_MAX, 32'h0, "HEADER_MAX after reset");
+
+    // Unmapped and read-only addresses write nothing
+    unmapped = '{8'h0a, 8'h0b, 8'h0f, 8'h10, 8'h21, 8'h42, 8'h7f, 8'h80, 8'h83, 8'hff};
+    foreach (unmapped[index]) begin
+      u_cfg.write(unmapped[index], 32'hffff_ffff);
+      expect_register(unmapped[index], 32'h0, "unmapped address");
+    end
+    u_cfg.write(REG_ID, 32'h0);
+    expect_register(REG_ID, ID_VALUE, "ID after a write");
+    for (logic [7:0] address = REG_STATUS; address <= REG_HEADER_MAX; address++) begin
+      if (address != REG_SCRATCH) begin
+        u_cfg.write(address, 32'hffff_ffff);
+      end
+    end
+    expect_register(REG_STATUS, STATUS_IDLE, "STATUS after a write");
+    for (logic [7:0] address = REG_TOKENS_IN; address <= REG_STALL_CYCLES; address++) begin
+      expect_register(address, 32'h0, "counter after a write");
+    end
+    expect_register(REG_HEADER_MAX, 32'h0, "HEADER_MAX after a write");
+    expect_register(REG_SCRATCH, 32'h0123_4567, "SCRATCH after writes elsewhere");
+
+    // Reads meet counter events under back-pressure
+    start_case("random", 0, 50);
+    while (!u_streams.complete) begin
+      tokens_before = u_streams.tokens_taken;
+      u_cfg.read(REG_TOKENS_IN, value);
+      check_within(value, tokens_before, u_streams.tokens_taken, "TOKENS_IN in traffic");
+      bytes_before = u_streams.bytes_taken;
+      u_cfg.read(REG_BYTES_OUT, value);
+      check_within(value, bytes_before, u_streams.bytes_taken, "BYTES_OUT in traffic");
+      tokens_before = u_streams.stall_cycles;
+      u_cfg.read(REG_STALL_CYCLES, value);
+      check_within(value, tokens_before, u_streams.stall_cycles, "STALL_CYCLES in traffic");
+      open_before = u_streams.stream_open;
+      ended_before = u_streams.streams_ended;
+      u_cfg.read(REG_STATUS, value);
+      if ($isunknown(value) || (value & ~32'h71) != 0
+          || (open_before && u_streams.stream_open && ended_before == u_streams.streams_ended && value[0])) begin
+        error($sformatf("STATUS in traffic reads %h", value));
+      end
+    end
+    finish_case();
+    check_counters("random with back-pressure", u_streams.block_count);
+
+    // COUNT_CLEAR meets counter events at full rate
+    start_case("sparse", 0, 100);
+    wait (u_streams.next_token >= u_streams.token_count / 2);
+    tokens_before = u_streams.tokens_taken;
+    bytes_before = u_streams.bytes_taken;
+    u_cfg.write(REG_CONTROL, 32'h1);
+    tokens_after = u_streams.tokens_taken;
+    bytes_after = u_streams.bytes_taken;
+    finish_case();
+    check_unstalled_case();
+    expect_register_within(REG_TOKENS_IN, u_streams.tokens_taken - tokens_after, u_streams.tokens_taken - tokens_before,
+                           "TOKENS_IN after a clear in traffic");
+    expect_register_within(REG_BYTES_OUT, u_streams.bytes_taken - bytes_after, u_streams.bytes_taken - bytes_before,
+                           "BYTES_OUT after a clear in traffic");
+    expect_register_within(REG_BLOCKS_OUT, 0, u_streams.block_count, "BLOCKS_OUT after a clear in traffic");
+    expect_register(REG_STALL_CYCLES, 32'h0, "STALL_CYCLES with no stall");
+    expect_register(REG_CONTROL, 32'h0, "CONTROL after COUNT_CLEAR");
+
+    // COUNT_CLEAR at rest
+    clear_counters();
+    for (logic [7:0] address = REG_TOKENS_IN; address <= REG_STALL_CYCLES; address++) begin
+      expect_register(address, 32'h0, "counter after COUNT_CLEAR");
+    end
+    expect_register(REG_HEADER_MAX, 32'h0, "HEADER_MAX after COUNT_CLEAR");
+    expect_register(REG_SCRATCH, 32'h0123_4567, "SCRATCH after traffic");
+
+    // Exact counts at full rate
+    run_stream("after_reset", 0, 100);
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] value;
+    bit done;
+    int ack_cycle;
+
+    // rst_n in mid-traffic, then a token, a register read and a TAP shift at once
+    u_cfg.write(REG_SCRATCH, 32'h5eed_0001);
+    u_streams.load_case("after_reset");
+    wait_ready();
+    u_streams.start_filler(100);
+    wait (u_streams.tokens_taken >= 6500);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (4) @(negedge clk);
+    u_streams.in_reset = 1'b1;
+    u_streams.start_case(0, 100);
+    repeat (12) @(negedge clk);
+    rst_n = 1'b1;
+    u_streams.in_reset = 1'b0;
+    mark_release();
+    fork
+      begin
+        u_cfg.access(1'b0, REG_SCRATCH, '0, 60, value, done);
+        ack_cycle = u_streams.cycle;
+        if (value !== 32'h0) begin
+          error($sformatf("SCRATCH reads %h after rst_n", value));
+        end
+        if (ack_cycle - release_cycle < CLEAR_CYCLES) begin
+          error($sformatf("register read acknowledged %0d cycles after rst_n, before the histogram clear could end",
+                          ack_cycle - release_cycle));
+        end
+      end
+      expect_idcode("TAP shift after rst_n");
+      finish_case();
+    join
+    check_clear_time("rst_n in traffic");
+    check_unstalled_case();
+    check_counters("after rst_n", u_streams.block_count);
+
+    // cfg_rst_n before the acknowledge, in traffic
+    u_cfg.write(REG_SCRATCH, 32'h5eed_0002);
+    start_case("after_reset", 0, 100);
+    wait (u_streams.next_token >= 200);
+    fork
+      u_cfg.access(1'b1, REG_SCRATCH, 32'h5eed_0003, 12, value, done);
+      begin
+        @(posedge cfg_req);
+        @(negedge cfg_clk);
+        #(1.0);
+        cfg_rst_n = 1'b0;
+        u_cfg.abort = 1'b1;
+      end
+    join
+    cfg_reset_tail('{32'h5eed_0002, 32'h5eed_0003}, "cfg_rst_n before cfg_ack");
+
+    // cfg_rst_n after the acknowledge, before it falls
+    fork
+      u_cfg.access(1'b1, REG_SCRATCH, 32'h5eed_0004, 12, value, done);
+      begin
+        @(posedge cfg_ack);
+        @(negedge cfg_clk);
+        #(1.0);
+        cfg_rst_n = 1'b0;
+        u_cfg.abort = 1'b1;
+      end
+    join
+    cfg_reset_tail('{32'h5eed_0004, 32'h5eed_0004}, "cfg_rst_n after cfg_ack");
+    finish_case();
+    check_unstalled_case();
+    check_counters("after cfg_rst_n", 2 * u_streams.block_count);
+
+    // trst_n in a shift, in traffic, resets the instruction and TEST_SETUP
+    write_test_setup(16'h0155, TEST_SETUP_RESET, "before trst_n");
+    load_instruction(IR_BYPASS);
+    start_case("after_reset", 0, 100);
+    wait (u_streams.next_token >= 200);
+    u_tap.reset_in_shift(10);
+    after_tap_reset();
+    u_tap.idle(1);
+    expect_idcode("first shift after trst_n");
+    write_test_setup(TEST_SETUP_RESET, TEST_SETUP_RESET, "after trst_n");
+    finish_case();
+    check_unstalled_case();
+    check_counters("after trst_n", 3 * u_streams.block_count);
+  endtask
+
+  // The front end holds cfg_ack low in reset, and the first access after it must complete
+  task automatic cfg_reset_tail(input logic [31:0] allowed [2], input string what);
+    logic [31:0] value;
+    bit done;
+    repeat (3) @(negedge cfg_clk);
+    if (cfg_ack !== 1'b0) begin
+      error($sformatf("%s: cfg_ack %b in reset", what, cfg_ack));
+    end
+    @(posedge cfg_clk);
+    #(1.0);
+    cfg_rst_n = 1'b1;
+    u_cfg.abort = 1'b0;
+    u_cfg.access(1'b0, REG_SCRATCH, '0, 14, value, done);
+    if (value !== allowed[0] && value !== allowed[1]) begin
+      error($sformatf("%s: SCRATCH reads %h, expected %h or %h", what, value, allowed[0], allowed[1]));
+    end
+    u_cfg.write(REG_SCRATCH, 32'h5eed_00ff);
+    expect_register(REG_SCRATCH, 32'h5eed_00ff, {what, ", then a write"});
+  endtask
+
+  task automatic run_bist_tests();
+    logic [103:0] status;
+    int marker;
+
+    // In traffic, at the case's markers
+    u_streams.load_case("bist_traffic");
+    if (u_streams.marker_count() < 3) begin
+      fatal($sformatf("bist_traffic holds only %0d BIST markers, and three are needed", u_streams.marker_count()));
+    end
+    wait_ready();
+    u_streams.start_case(0, 100);
+    marker = 0;
+    while (!u_streams.complete) begin
+      wait (u_streams.paused || u_streams.complete);
+      if (u_streams.paused) begin
+        case (marker)
+          0: bist_once(10'h3ff, -1, 0, "BIST in traffic");
+          1: run_bist_abort("TRST* during BIST in traffic");
+          2: begin
+            write_test_setup(16'h02a5, TEST_SETUP_RESET, "subset");
+            bist_once(10'h2a5, -1, 0, "BIST of a subset in traffic");
+            write_test_setup(TEST_SETUP_RESET, 16'h02a5, "subset");
+          end
+          default: bist_once(10'h3ff, -1, 0, "BIST in traffic");
+        endcase
+        marker++;
+        u_streams.paused = 1'b0;
+      end
+    end
+    finish_case();
+    check_counters("bist_traffic", u_streams.block_count);
+
+    // A stuck bit in one SRAM of each kind. March C- first reads the faulty word at its own
+    // address, whichever value the bit is stuck at, so that address is the first failing one.
+    inject_fault("u_token_ram1", 8'h5b, 200, 1'b1);
+    bist_once(10'h3ff, 1, 8'h5b, "stuck-at-1 in u_token_ram1");
+    inject_fault("u_work_ram0", 8'hc4, 17, 1'b0);
+    bist_once(10'h3ff, 6, 8'hc4, "stuck-at-0 in u_work_ram0");
+    inject_fault("u_code_ram1", 8'h3e, 63, 1'b1);
+    bist_once(10'h3ff, 9, 8'h3e, "stuck-at-1 in u_code_ram1");
+
+    // A fault in an SRAM that TEST_SETUP leaves out
+    inject_fault("u_token_ram2", 8'h10, 3, 1'b1);
+    write_test_setup(16'h03fb, TEST_SETUP_RESET, "subset without u_token_ram2");
+    bist_once(10'h3fb, 2, 8'h10, "fault outside the subset");
+    write_test_setup(TEST_SETUP_RESET, 16'h03fb, "subset without u_token_ram2");
+
+    // rst_n between done and the readback keeps the results
+    inject_fault("u_hist_ram0", 8'h45, 31, 1'b0);
+    set_bist_request(1'b1);
+    wait_bist_state(2, "rst_n after BIST");
+    pulse_rst_n();
+    repeat (2 * CLEAR_CYCLES) @(negedge clk);
+    read_bist_status(status);
+    check_bist_status(status, 10'h3ff, 4, 8'h45, "rst_n between BIST done and readback");
+    set_bist_request(1'b0);
+    read_bist_status(status);
+    if (status !== '0) begin
+      error($sformatf("BIST_STATUS %h after the request fell", status));
+    end
+    remove_fault();
+
+    // TEST_SETUP bit 10 resets an encoder whose output never drains
+    run_bist_encoder_reset();
+  endtask
+
+  task automatic run_bist_encoder_reset();
+    int tokens;
+    wait_ready();
+    tokens = u_streams.tokens_taken;
+    u_streams.hold_check = 1'b0;
+    u_streams.start_filler(0);
+    for (int count = 0; count < 12000 && u_streams.tokens_taken < tokens + 7000; count++) begin
+      @(negedge clk);
+    end
+    u_streams.stop_source();
+    if (u_streams.tokens_taken < tokens + 7000 || m_axis_tvalid !== 1'b1) begin
+      error($sformatf("%0d tokens taken and m_axis_tvalid %b with the output stalled",
+                      u_streams.tokens_taken - tokens, m_axis_tvalid));
+    end
+    write_test_setup(16'h07ff, TEST_SETUP_RESET, "encoder reset before BIST");
+    bist_once(10'h3ff, -1, 0, "BIST with encoder reset");
+    write_test_setup(TEST_SETUP_RESET, 16'h07ff, "encoder reset before BIST");
+    repeat (4) @(posedge sample);
+    if (m_axis_tvalid !== 1'b0) begin
+      error("m_axis_tvalid high after an encoder reset");
+    end
+    u_streams.hold_check = 1'b1;
+    clear_counters();
+    run_stream("after_reset", 0, 100);
+  endtask
+
+  task automatic run_tap();
+    logic [TAP_BITS-1:0] captured;
+    logic [103:0] status;
+    logic [3:0] unknown [11];
+
+    // IDCODE after the power-up reset, and the register lengths
+    expect_idcode("after power-up");
+    check_length(32, '0, "IDCODE");
+
+    // IR capture, the instruction register's length, BYPASS and unknown codes
+    u_tap.scan(1'b1, 8, TAP_BITS'(8'b1111_0110), 0, captured);
+    if (captured[7:0] !== 8'b0110_0001) begin
+      error($sformatf("an 8-bit IR scan gave %b, expected 0110 after 0001", captured[7:0]));
+    end
+    instruction = IR_BYPASS;
+    check_bypass("BYPASS");
+    unknown = '{4'b0000, 4'b0010, 4'b0011, 4'b0100, 4'b0101, 4'b0110, 4'b0111, 4'b1011, 4'b1100, 4'b1101, 4'b1110};
+    foreach (unknown[index]) begin
+      load_instruction(unknown[index]);
+      check_bypass($sformatf("code %b", unknown[index]));
+    end
+
+    // Pause states keep the scan
+    load_instruction(IR_IDCODE);
+    u_tap.scan(1'b0, 32, '0, 13, captured);
+    if (captured[31:0] !== IDCODE_VALUE) begin
+      error($sformatf("IDCODE through Pause-DR reads %h", captured[31:0]));
+    end
+    u_tap.scan(1'b1, 4, TAP_BITS'(IR_BYPASS), 2, captured);
+    if (captured[3:0] !== 4'b0001) begin
+      error($sformatf("Capture-IR through Pause-IR gave %b", captured[3:0]));
+    end
+    instruction = IR_BYPASS;
+    check_bypass("BYPASS through Pause-IR");
+
+    // Five tms cycles from Shift-DR select IDCODE
+    u_tap.walk(16'b001, 3);
+    u_tap.reset_by_tms();
+    after_tap_reset();
+    expect_idcode("after a tms reset");
+
+    // TEST_SETUP
+    write_test_setup(16'hffff, TEST_SETUP_RESET, "TEST_SETUP");
+    write_test_setup(16'h0000, 16'h07ff, "TEST_SETUP");
+    write_test_setup(16'h5aaa, 16'h0000, "TEST_SETUP");
+    write_test_setup(16'h0155, 16'h02aa, "TEST_SETUP");
+    u_tap.scan(1'b0, 16, TAP_BITS'(16'h0421), 5, captured);
+    if (captured[15:0] !== 16'h0155) begin
+      error($sformatf("TEST_SETUP through Pause-DR captured %h", captured[15:0]));
+    end
+    write_test_setup(16'h0155, 16'h0421, "TEST_SETUP");
+    check_length(16, 16'h0155, "TEST_SETUP");
+    write_test_setup(16'h0155, 16'h0155, "TEST_SETUP after the length check");
+
+    // BIST registers at rest
+    read_bist_status(status);
+    if (status !== '0) begin
+      error($sformatf("BIST_STATUS %h with no run", status));
+    end
+    check_length(104, '0, "BIST_STATUS");
+    select_instruction(IR_BIST_RUN);
+    check_length(1, '0, "BIST_RUN");
+    set_bist_request(1'b0);
+
+    // TRST* with tck stopped, and with it running, from a shift
+    load_instruction(IR_BYPASS);
+    u_tap.reset_by_trst(1'b1, 60.0);
+    after_tap_reset();
+    u_tap.idle(1);
+    expect_idcode("after TRST* with tck stopped");
+    write_test_setup(16'h0155, TEST_SETUP_RESET, "after TRST* with tck stopped");
+    load_instruction(IR_BYPASS);
+    u_tap.reset_in_shift(5);
+    after_tap_reset();
+    u_tap.idle(1);
+    expect_idcode("after TRST* in Shift-DR");
+    write_test_setup(TEST_SETUP_RESET, TEST_SETUP_RESET, "after TRST* in Shift-DR");
+
+    // test_mode holds the TAP in Test-Logic-Reset, and the encoder is reset after it
+    load_instruction(IR_BYPASS);
+    test_mode = 1'b1;
+    u_tap.held = 1'b1;
+    u_tap.walk(16'b001, 3);
+    u_tap.idle(8);
+    test_mode = 1'b0;
+    u_tap.held = 1'b0;
+    after_tap_reset();
+    u_tap.idle(1);
+    expect_idcode("after test_mode");
+    pulse_rst_n();
+    check_clear_time("rst_n after test_mode");
+    run_stream("after_reset", 0, 100);
+  endtask
+
+  // Run selection
+  initial begin
+    string test;
+    release_cycle = 0;
+    span_bound = 0;
+    instruction = IR_IDCODE;
+    bist_request = 1'b0;
+    test = "";
+    void'($value$plusargs("test=%s", test));
+    power_up();
+    check_clear_time("power-up");
+    case (test)
+      "workload": run_workload();
+      "random": run_stream("random", 30, 60);
+      "short_blocks": run_stream("short_blocks", 0, 100);
+      "sparse": run_stream("sparse", 0, 100);
+      "neighbours": run_stream("neighbours", 0, 100);
+      "wide_codes": run_stream("wide_codes", 0, 75);
+      "registers": run_registers();
+      "resets": run_resets();
+      "bist": run_bist_tests();
+      "tap": run_tap();
+      default: fatal($sformatf("no run named '%s'", test));
+    endcase
+    $display("FIGURE cycles %0d", u_streams.cycle);
+    verdict();
+  end
+
+endmodule
