@@ -1,0 +1,144 @@
+# dhe: model, simulation, synthesis, floorplan, scan, power grid and placement, with the checks that CI runs
+
+include tools/tools.mk
+include flow/config.mk
+export PLATFORM_DIR MACROS THREADS
+export CORE_UTILIZATION CORE_ASPECT CORE_WIDTH CORE_MARGIN KEEPOUT_SIZE TOKEN_CHANNEL TOKEN_STAGGER
+export HISTOGRAM_CHANNEL MACRO_HALO TAP_DISTANCE
+export RAIL_WIDTH M5_STRAP M6_STRAP M7_STRAP M8_STRAP M9_WIDTH MACRO_STRAP BUMP_PITCH BUMP_OFFSET
+export PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+
+SHELL = bash
+.SHELLFLAGS = -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: all ci ci-model ci-sources ci-flow ci-equivalence ci-early check-floorplan check-floorplan-fails timing FORCE
+
+FLOW = build/flow
+RTL_LIST ?= rtl/files.f
+RTL = $(shell grep -v -e '^\s*$$' -e '^\s*\#' -e '^\s*//' $(RTL_LIST) 2>/dev/null)
+SDC = constraints/dhe.sdc $(foreach mode,func bist shift capture,constraints/$(mode).sdc)
+FLOW_COMMON = flow/load.tcl flow/config.mk
+
+all: ci-flow
+
+# Continuous integration
+# Every step runs even after one has failed, and the last line counts them.
+CI_STEPS = ci-model ci-sources ci-flow ci-equivalence ci-early
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Reference model: its own tests, and the committed cases against a fresh generation
+ci-model:
+	python3 -m pytest -q model
+	python3 model/gen_cases.py --check
+
+# Sign-off checks that need only the sources
+ci-sources:
+	signoff run signoff/dhe.toml --only lock,design,bench,mutants,coverage --out build/signoff/sources
+
+# Content stamps
+# A stage runs again when the content of its inputs or settings changes, not their dates: the stamp is
+# rewritten only when the list of checksums and values differs from the last one.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@$(foreach name,$(2),echo '$(name)=$($(name))' >> $@.new;) true
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# One layout step: the script, its inputs, and the log that it must leave clean
+define layout
+	@mkdir -p $(@D)
+	env STAGE_DIR=$(@D) $(2) $(LAYOUT) $(1) > $(@D)/log.txt 2>&1 || { tail -30 $(@D)/log.txt; exit 1; }
+	@if grep -E $(LAYOUT_FAILURES) $(@D)/log.txt; then echo "$(1): the log above shows a failure"; rm -f $@; exit 1; fi
+endef
+
+# Synthesis
+$(FLOW)/1_synth/inputs: FORCE
+	$(call stamp,$(RTL_LIST) $(RTL) tools/synth.tcl $(SDC),MACROS)
+
+$(FLOW)/1_synth/dhe.v: $(FLOW)/1_synth/inputs
+	SYNTH_DIR=$(@D) RTL_LIST=$(RTL_LIST) SDC_FILE=constraints/func.sdc NUM_THREADS=$(THREADS) \
+	    $(SYNTHESIZE) > $(@D)/log.txt 2>&1 || { tail -20 $(@D)/log.txt; exit 1; }
+
+# Floorplan: outline, SRAMs, keep-out, pins, taps
+$(FLOW)/2_floorplan/inputs: $(FLOW)/1_synth/dhe.v FORCE
+	$(call stamp,$< flow/floorplan.tcl $(FLOW_COMMON),CORE_UTILIZATION CORE_ASPECT CORE_WIDTH CORE_MARGIN \
+	    KEEPOUT_SIZE TOKEN_CHANNEL TOKEN_STAGGER HISTOGRAM_CHANNEL MACRO_HALO TAP_DISTANCE)
+
+$(FLOW)/2_floorplan/dhe.odb: $(FLOW)/2_floorplan/inputs
+	$(call layout,flow/floorplan.tcl,NETLIST=$(FLOW)/1_synth/dhe.v)
+
+# Scan flops in place of the plain ones
+$(FLOW)/3_scan/inputs: $(FLOW)/2_floorplan/dhe.odb FORCE
+	$(call stamp,$< flow/scan_swap.tcl $(FLOW_COMMON))
+
+$(FLOW)/3_scan/dhe.odb: $(FLOW)/3_scan/inputs
+	$(call layout,flow/scan_swap.tcl,INPUT_DB=$(FLOW)/2_floorplan/dhe.odb)
+
+# Power grid
+$(FLOW)/4_grid/inputs: $(FLOW)/3_scan/dhe.odb FORCE
+	$(call stamp,$< flow/power_grid.tcl $(FLOW_COMMON),RAIL_WIDTH M5_STRAP M6_STRAP M7_STRAP M8_STRAP M9_WIDTH \
+	    MACRO_STRAP MACRO_HALO BUMP_PITCH BUMP_OFFSET)
+
+$(FLOW)/4_grid/dhe.odb: $(FLOW)/4_grid/inputs
+	$(call layout,flow/power_grid.tcl,INPUT_DB=$(FLOW)/3_scan/dhe.odb)
+
+# Global placement
+$(FLOW)/5_place/inputs: $(FLOW)/4_grid/dhe.odb FORCE
+	$(call stamp,$< flow/place.tcl $(SDC) $(FLOW_COMMON),PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER)
+
+$(FLOW)/5_place/dhe.odb: $(FLOW)/5_place/inputs
+	$(call layout,flow/place.tcl,INPUT_DB=$(FLOW)/4_grid/dhe.odb SDC_FILE=constraints/func.sdc)
+
+# CI: the flow through global placement, its floorplan and scan targets, and the check's own bad case
+ci-flow: $(FLOW)/5_place/dhe.odb
+	$(MAKE) check-floorplan check-floorplan-fails
+
+# Timing at placement, by mode and unit
+TIMING_MODES = func bist
+$(FLOW)/reports/timing_%.txt: $(FLOW)/5_place/dhe.odb constraints/%.sdc constraints/dhe.sdc flow/timing_report.tcl
+	@mkdir -p $(@D)
+	INPUT_DB=$< SDC_FILE=constraints/$*.sdc REPORT=$@ $(LAYOUT) flow/timing_report.tcl > $(@D)/timing_$*.log 2>&1 \
+	    || { tail -20 $(@D)/timing_$*.log; exit 1; }
+	@if grep -E $(LAYOUT_FAILURES) $(@D)/timing_$*.log; then echo "$*: the log above shows a failure"; rm -f $@; exit 1; fi
+	@cat $@
+
+timing: $(TIMING_MODES:%=$(FLOW)/reports/timing_%.txt)
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(FLOW)/5_place/dhe.odb
+	python3 flow/check_floorplan.py $(FLOW)/5_place/dhe.def
+
+# The same check on a placement that breaks the targets: it must fail, on each of them
+FLOORPLAN_FAULTS = keep-out routing blockages|keep-out empty|SRAM count|SRAM u_token_ram0.u_macro|pin sides|SLVT share|scan flops
+check-floorplan-fails:
+	@if python3 flow/check_floorplan.py tests/cases/floorplan_bad.def > $(FLOW)/floorplan_bad.txt; then \
+	    sed 's/^/  bad case: /' $(FLOW)/floorplan_bad.txt; echo "check_floorplan.py passed a placement that breaks the targets"; exit 1; fi
+	@sed 's/^/  bad case: /' $(FLOW)/floorplan_bad.txt
+	@test $$(grep -cE '^FAIL  ($(FLOORPLAN_FAULTS))' $(FLOW)/floorplan_bad.txt) -eq 7 \
+	    || { echo "check_floorplan.py missed a fault of tests/cases/floorplan_bad.def"; exit 1; }
+	@echo "check_floorplan.py fails tests/cases/floorplan_bad.def as it should"
+
+# Equivalence of the placed netlist with the RTL
+EQUIVALENCE_DIR = $(shell mkdir -p build/flow && realpath build)/flow/equivalence
+ci-equivalence: $(FLOW)/5_place/dhe.odb
+	@mkdir -p build/flow/equivalence
+	$(call equivalence,$(EQUIVALENCE_DIR),$(FLOW)/5_place/dhe.v,$(FLOW)/1_synth/stages,$(RTL_LIST))
+
+# Picture of the placed design
+$(FLOW)/dhe_placed.png: $(FLOW)/5_place/dhe.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(FLOW)/5_place/dhe.def IMAGE=$@ IMAGE_WIDTH=1000 IMAGE_LAYERS="M9" \
+	    openroad -exit flow/image.tcl > $(FLOW)/image.log 2>&1 || { tail -5 $(FLOW)/image.log; exit 1; }
+	@test -s $@
+
+# Constraints and taps of the placed design against the specification's limits
+ci-early: $(FLOW)/5_place/dhe.odb
+	signoff run signoff/dhe.toml --early $(FLOW)/5_place/dhe.def --out build/flow/signoff_early -j 4
