@@ -1,0 +1,51 @@
+====
+Runs
+====
+
+One row for each run that decided something. Slacks are at SS (0.63 V, 100 C) with 5% OCV, 10% on the
+typical-only SRAM views and the specification's uncertainty, so every figure that rests on an SRAM
+path is an estimate. Placement runs use placement parasitics and ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS func / bist (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Record
+   * - r01
+     - first complete RTL, before ``27a2705``
+     - global placement
+     - -172 / -172
+     - -9,391 / -10,980
+     - not timed
+     - not routed
+     - not routed
+     - 99,887 (sort width 8)
+     - `r01_first_placement.rst <r01_first_placement.rst>`_
+   * - r02
+     - ``b589c41``
+     - global placement
+     - +27 / +27
+     - 0 / 0
+     - not timed
+     - not routed
+     - not routed
+     - 90,446 synthesized, 96,457 placed (sort width 6)
+     - `r02_width6_placement.rst <r02_width6_placement.rst>`_
+   * - s01
+     - ``b589c41``
+     - sign-off on the sources
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `s01_sources.rst <s01_sources.rst>`_
