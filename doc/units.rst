@@ -132,7 +132,7 @@ The ingest drives the update port, one token a cycle:
 =================  ===  =====  ==================================================================
 Port               Dir  Width  Meaning
 =================  ===  =====  ==================================================================
-update_valid       in   1      count one token (or the end-of-block symbol)
+update_valid       in   1      count one token
 update_hist        in   1      histogram of the block
 update_literal     in   9      literal/length symbol
 update_distance_v  in   1      a distance symbol is counted too
@@ -141,6 +141,9 @@ update_distance    in   5      distance symbol
 
 Forwarding compares the histogram number and the word address of every update still in flight, and
 takes the youngest match.
+
+The end-of-block symbol takes no update slot, since the port carries a token every cycle. Its count
+of one is added when word 64 is read out.
 
 The header builder reads and clears through the read port. A read of word a in cycle t returns its
 four counts in cycle t + 4 and leaves the word zero. Words 0 to 71 hold literal/length symbols
