@@ -286,16 +286,16 @@ module dhe_block_ctrl
 
   // Header time
   // The header of the oldest unsent block is timed from the later of its last token and the previous
-  // block's end-of-block code, when that block belongs to the same stream.
+  // block's end-of-block code, in the same stream or not.
   logic [11:0] eob_age;
-  logic        stream_open;
+  logic        previous_sent;
   logic [11:0] block_age;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      stream_open <= 1'b0;
+      previous_sent <= 1'b0;
     end else if (send_advance) begin
-      stream_open <= !entry_final[send_pointer[1:0]];
+      previous_sent <= 1'b1;
     end
   end
 
@@ -318,7 +318,7 @@ module dhe_block_ctrl
   end
 
   always_ff @(posedge clk) begin
-    header_cycles <= (stream_open && eob_age < block_age) ? eob_age : block_age;
+    header_cycles <= (previous_sent && eob_age < block_age) ? eob_age : block_age;
   end
 
   // Status

@@ -12,7 +12,13 @@ module dhe_tb;
   localparam int CLEAR_CYCLES = 144;
   localparam int HEADER_LIMIT = 2048;
   localparam int BIST_POLLS = 2000;
+  localparam int HELD_POLLS = 12;
   localparam int TAP_BITS = 2048;
+  localparam int WORD_TOKENS = 8;
+
+  // The header's last bits can wait in the packer for the block's code tables and for a full beat,
+  // so the latency at the ports may exceed the header time counted inside by up to this much.
+  localparam int HEADER_WAIT = 256;
 
   // Register map
   localparam logic [7:0] REG_ID = 8'h00;
@@ -28,6 +34,7 @@ module dhe_tb;
   localparam logic [31:0] ID_VALUE = 32'h4448_4501;
   localparam logic [31:0] STATUS_IDLE = 32'h0000_0001;
   localparam logic [31:0] STATUS_BIST_DONE = 32'h0000_0005;
+  localparam logic [31:0] STATUS_BIST_HOLD = 32'h0000_0004;
 
   // TAP instructions
   localparam logic [3:0] IR_IDCODE = 4'b0001;
@@ -183,6 +190,8 @@ module dhe_tb;
   // Bench state
   int release_cycle;
   int span_bound;
+  int latency_floor;
+  int last_floor;
   logic [3:0] instruction;
   logic bist_request;
 
@@ -211,6 +220,7 @@ module dhe_tb;
     u_cfg.write(REG_CONTROL, 32'h1);
     u_streams.clear_totals();
     span_bound = 0;
+    latency_floor = 0;
   endtask
 
   // Counters against the traffic since the last clear, after it has drained
@@ -224,7 +234,8 @@ module dhe_tb;
   endtask
 
   // The header time counted inside lies between the block's last token and the beat holding
-  // the header's end, so the case's stamps bound it from above.
+  // the header's end, so the case's stamps bound it from above. In unstalled cases the latency at
+  // the ports, less HEADER_WAIT, bounds it from below.
   task automatic check_header_registers(input string what);
     logic [31:0] last;
     logic [31:0] largest;
@@ -235,6 +246,10 @@ module dhe_tb;
     if ($isunknown({last, largest}) || last == 0 || last > bound || largest < last || largest > span_bound) begin
       error($sformatf("%s: HEADER_LAST %0d and HEADER_MAX %0d against a last block bound of %0d and a bound of %0d",
                       what, last, largest, bound, span_bound));
+    end
+    if (!$isunknown({last, largest}) && (int'(last) < last_floor || int'(largest) < latency_floor)) begin
+      error($sformatf("%s: HEADER_LAST %0d and HEADER_MAX %0d below the latencies at the ports less %0d cycles, %0d and %0d",
+                      what, last, largest, HEADER_WAIT, last_floor, latency_floor));
     end
   endtask
 
@@ -361,8 +376,12 @@ module dhe_tb;
 
   // One BIST run from request to release, with its results checked
   task automatic bist_once(input logic [9:0] enabled, input int faulty, input int address, input string what);
-    logic [103:0] status;
     set_bist_request(1'b1);
+    complete_bist(enabled, faulty, address, what);
+  endtask
+
+  task automatic complete_bist(input logic [9:0] enabled, input int faulty, input int address, input string what);
+    logic [103:0] status;
     wait_bist_state(2, what);
     read_bist_status(status);
     check_bist_status(status, enabled, faulty, address, what);
@@ -440,6 +459,7 @@ module dhe_tb;
     u_streams.ready_seen = 1'b0;
     u_streams.clear_totals();
     span_bound = 0;
+    latency_floor = 0;
   endtask
 
   task automatic wait_ready();
@@ -480,6 +500,7 @@ module dhe_tb;
     if (u_streams.worst_span() > span_bound) begin
       span_bound = u_streams.worst_span();
     end
+    last_floor = 0;
   endtask
 
   task automatic run_case(input string name, input int gaps, input int ready);
@@ -489,8 +510,15 @@ module dhe_tb;
 
   // Header bound and short-block bound, for runs at full rate with no stall
   task automatic check_unstalled_case();
+    int worst;
+    int worst_block;
     u_streams.check_headers();
     u_streams.check_short_block_bound();
+    worst = u_streams.worst_header(worst_block);
+    if (worst - HEADER_WAIT > latency_floor) begin
+      latency_floor = worst - HEADER_WAIT;
+    end
+    last_floor = u_streams.header_latency(u_streams.block_count - 1) - HEADER_WAIT;
   endtask
 
   // Shortly after the first and the second block close, their end-of-block codes are still a
@@ -777,6 +805,7 @@ module dhe_tb;
     end
     finish_case();
     check_counters("bist_traffic", u_streams.block_count);
+    run_bist_drain();
 
     // A stuck bit in one SRAM of each kind. March C- first reads the faulty word at its own
     // address, whichever value the bit is stuck at, so that address is the first failing one.
@@ -810,6 +839,47 @@ module dhe_tb;
 
     // TEST_SETUP bit 10 resets an encoder whose output never drains
     run_bist_encoder_reset();
+  endtask
+
+  // A BIST close of a block of whole ring words, then an unchecked stream end and a checked case,
+  // which must find the ring in step. In that case a request follows the last token, and the run
+  // must wait while the case's last beat is held.
+  task automatic run_bist_drain();
+    logic [TAP_BITS-1:0] captured;
+    int beats;
+
+    // Close on a word boundary
+    wait_ready();
+    u_streams.send_filler(50 * WORD_TOKENS, 1'b0);
+    bist_once(10'h3ff, -1, 0, "BIST closing whole ring words");
+    beats = u_streams.ended_beats;
+    u_streams.send_filler(1, 1'b1);
+    wait (u_streams.ended_beats > beats);
+
+    // Request behind the last token
+    clear_counters();
+    u_streams.hold_final = 1'b1;
+    start_case("after_reset", 0, 100);
+    wait (u_streams.next_token == u_streams.token_count);
+    set_bist_request(1'b1);
+    wait_bist_state(0, "BIST behind a stream's end");
+    if (u_streams.next_beat == u_streams.beat_count - 1 && m_axis_tvalid === 1'b1) begin
+      fatal("the last beat of after_reset came before BIST was waiting");
+    end
+    wait (u_streams.next_beat == u_streams.beat_count - 1 && m_axis_tvalid === 1'b1);
+    select_instruction(IR_BIST_STATUS);
+    for (int poll = 0; poll < HELD_POLLS; poll++) begin
+      scan_data(3, '0, captured);
+      if (captured[2:0] !== 3'b001) begin
+        error($sformatf("BIST state %b while the stream's last beat is held", captured[2:0]));
+        break;
+      end
+    end
+    expect_register(REG_STATUS, STATUS_BIST_HOLD, "STATUS while the stream's last beat is held");
+    u_streams.hold_final = 1'b0;
+    complete_bist(10'h3ff, -1, 0, "BIST behind a stream's end");
+    finish_case();
+    check_counters("after_reset behind BIST", u_streams.block_count);
   endtask
 
   task automatic run_bist_encoder_reset();
@@ -937,6 +1007,8 @@ module dhe_tb;
     string test;
     release_cycle = 0;
     span_bound = 0;
+    latency_floor = 0;
+    last_floor = 0;
     instruction = IR_IDCODE;
     bist_request = 1'b0;
     test = "";

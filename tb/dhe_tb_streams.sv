@@ -50,9 +50,13 @@ module dhe_tb_streams (
   bit complete;
   bit stream_open;
   int streams_ended;
+  int filler_left;
+  bit filler_ends;
 
   // Sink
   int ready_percent;
+  bit hold_final;
+  int ended_beats;
   bit checking;
   int next_beat;
   bit stalled;
@@ -98,7 +102,11 @@ module dhe_tb_streams (
     complete = 1'b0;
     stream_open = 1'b0;
     streams_ended = 0;
+    filler_left = -1;
+    filler_ends = 1'b0;
     ready_percent = 100;
+    hold_final = 1'b0;
+    ended_beats = 0;
     checking = 1'b0;
     next_beat = 0;
     stalled = 1'b0;
@@ -285,10 +293,20 @@ module dhe_tb_streams (
     gap_percent = 0;
     ready_percent = ready;
     checking = 1'b0;
+    filler_left = -1;
     source_mode = SOURCE_FILLER;
     restart = 1'b1;
     last_progress = cycle;
     watch_progress = ready > 0;
+  endtask
+
+  // Exactly count filler tokens at full rate, the last one with tlast when ends is set
+  task automatic send_filler(input int count, input bit ends);
+    start_filler(100);
+    filler_left = count;
+    filler_ends = ends;
+    wait (filler_left == 0);
+    stop_source();
   endtask
 
   task automatic stop_source();
@@ -322,14 +340,16 @@ module dhe_tb_streams (
         s_axis_tvalid = 1'b1;
         offered_cycle[next_token] = cycle;
         offer_open = 1'b1;
-      end else if (source_mode == SOURCE_FILLER) begin
+      end else if (source_mode == SOURCE_FILLER && filler_left != 0) begin
         s_axis_tdata = random_word();
-        s_axis_tlast = 1'b0;
+        s_axis_tlast = filler_ends && filler_left == 1;
         s_axis_tvalid = 1'b1;
         offer_open = 1'b1;
       end
     end
-    if (ready_percent >= 100) begin
+    if (hold_final && checking && m_axis_tvalid === 1'b1 && next_beat == beat_count - 1) begin
+      m_axis_tready = 1'b0;
+    end else if (ready_percent >= 100) begin
       m_axis_tready = 1'b1;
     end else begin
       m_axis_tready = chance(ready_percent);
@@ -379,12 +399,15 @@ module dhe_tb_streams (
         taken_cycle[next_token] = cycle;
         paused = token_file[next_token + 1][33];
         next_token++;
+      end else if (bus_mode == SOURCE_FILLER && filler_left > 0) begin
+        filler_left--;
       end
     end
 
     // Beat taken
     if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
       bytes_taken += $countones(m_axis_tkeep);
+      ended_beats += m_axis_tlast;
       last_progress = cycle;
       if (checking) begin
         check_beat();
