@@ -11,13 +11,15 @@ export PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 SHELL = bash
 .SHELLFLAGS = -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all ci ci-model ci-sources ci-flow ci-equivalence ci-early check-floorplan check-floorplan-fails timing FORCE
+.PHONY: all ci ci-model ci-sources ci-flow ci-equivalence ci-early check-floorplan check-floorplan-fails check-chains \
+    check-chains-fails layout timing FORCE
 
 FLOW = build/flow
 RTL_LIST ?= rtl/files.f
 RTL = $(shell grep -v -e '^\s*$$' -e '^\s*\#' -e '^\s*//' $(RTL_LIST) 2>/dev/null)
 SDC = constraints/dhe.sdc $(foreach mode,func bist shift capture,constraints/$(mode).sdc)
-FLOW_COMMON = flow/load.tcl flow/config.mk
+FLOW_COMMON = flow/load.tcl
+FLOW_SETTINGS = PLATFORM_DIR MACROS
 
 all: ci-flow
 
@@ -45,7 +47,9 @@ ci-sources:
 
 # Content stamps
 # A stage runs again when the content of its inputs or settings changes, not their dates: the stamp is
-# rewritten only when the list of checksums and values differs from the last one.
+# rewritten only when the list of checksums and values differs from the last one. Every layout stage counts
+# the platform and the SRAMs and names its own settings, so that an edit of flow/config.mk reruns only the
+# stages whose settings it changes.
 define stamp
 	@mkdir -p $(@D)
 	@sha256sum $(1) > $@.new
@@ -70,7 +74,7 @@ $(FLOW)/1_synth/dhe.v: $(FLOW)/1_synth/inputs
 
 # Floorplan: outline, SRAMs, keep-out, pins, taps
 $(FLOW)/2_floorplan/inputs: $(FLOW)/1_synth/dhe.v FORCE
-	$(call stamp,$< flow/floorplan.tcl $(FLOW_COMMON),CORE_UTILIZATION CORE_ASPECT CORE_WIDTH CORE_MARGIN \
+	$(call stamp,$< flow/floorplan.tcl $(FLOW_COMMON),$(FLOW_SETTINGS) CORE_UTILIZATION CORE_ASPECT CORE_WIDTH CORE_MARGIN \
 	    KEEPOUT_SIZE TOKEN_CHANNEL TOKEN_STAGGER HISTOGRAM_CHANNEL MACRO_HALO TAP_DISTANCE)
 
 $(FLOW)/2_floorplan/dhe.odb: $(FLOW)/2_floorplan/inputs
@@ -78,14 +82,14 @@ $(FLOW)/2_floorplan/dhe.odb: $(FLOW)/2_floorplan/inputs
 
 # Scan flops in place of the plain ones
 $(FLOW)/3_scan/inputs: $(FLOW)/2_floorplan/dhe.odb FORCE
-	$(call stamp,$< flow/scan_swap.tcl $(FLOW_COMMON))
+	$(call stamp,$< flow/scan_swap.tcl $(FLOW_COMMON),$(FLOW_SETTINGS))
 
 $(FLOW)/3_scan/dhe.odb: $(FLOW)/3_scan/inputs
 	$(call layout,flow/scan_swap.tcl,INPUT_DB=$(FLOW)/2_floorplan/dhe.odb)
 
 # Power grid
 $(FLOW)/4_grid/inputs: $(FLOW)/3_scan/dhe.odb FORCE
-	$(call stamp,$< flow/power_grid.tcl $(FLOW_COMMON),RAIL_WIDTH M5_STRAP M6_STRAP M7_STRAP M8_STRAP M9_WIDTH \
+	$(call stamp,$< flow/power_grid.tcl $(FLOW_COMMON),$(FLOW_SETTINGS) RAIL_WIDTH M5_STRAP M6_STRAP M7_STRAP M8_STRAP M9_WIDTH \
 	    MACRO_STRAP MACRO_HALO BUMP_PITCH BUMP_OFFSET)
 
 $(FLOW)/4_grid/dhe.odb: $(FLOW)/4_grid/inputs
@@ -93,7 +97,7 @@ $(FLOW)/4_grid/dhe.odb: $(FLOW)/4_grid/inputs
 
 # Global placement
 $(FLOW)/5_place/inputs: $(FLOW)/4_grid/dhe.odb FORCE
-	$(call stamp,$< flow/place.tcl $(SDC) $(FLOW_COMMON),PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER)
+	$(call stamp,$< flow/place.tcl $(SDC) $(FLOW_COMMON),$(FLOW_SETTINGS) PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER)
 
 $(FLOW)/5_place/dhe.odb: $(FLOW)/5_place/inputs
 	$(call layout,flow/place.tcl,INPUT_DB=$(FLOW)/4_grid/dhe.odb SDC_FILE=constraints/func.sdc)
@@ -142,3 +146,92 @@ $(FLOW)/dhe_placed.png: $(FLOW)/5_place/dhe.odb flow/image.tcl
 # Constraints and taps of the placed design against the specification's limits
 ci-early: $(FLOW)/5_place/dhe.odb
 	signoff run signoff/dhe.toml --early $(FLOW)/5_place/dhe.def --out build/flow/signoff_early -j 4
+
+# Scan chains, lockup latches, scan ports and the scan enable tree
+export SCAN_CHAINS SCAN_BAND SCAN_ENABLE_FANOUT
+
+$(FLOW)/6_stitch/inputs: $(FLOW)/5_place/dhe.odb FORCE
+	$(call stamp,$< flow/scan_stitch.tcl $(SDC) $(FLOW_COMMON),$(FLOW_SETTINGS) SCAN_CHAINS SCAN_BAND SCAN_ENABLE_FANOUT)
+
+$(FLOW)/6_stitch/dhe.odb: $(FLOW)/6_stitch/inputs
+	$(call layout,flow/scan_stitch.tcl,INPUT_DB=$(FLOW)/5_place/dhe.odb SDC_FILE=constraints/func.sdc)
+
+# Chain targets on the stitched design, and on a stitch that breaks each of them
+check-chains: $(FLOW)/6_stitch/dhe.odb
+	python3 flow/check_floorplan.py --stitched $(FLOW)/6_stitch/dhe.def
+
+CHAIN_FAULTS = chains|lockup latches|chain ends
+check-chains-fails:
+	@mkdir -p $(FLOW)
+	@if python3 flow/check_floorplan.py --stitched tests/cases/chains_bad.def > $(FLOW)/chains_bad.txt; then \
+	    sed 's/^/  bad case: /' $(FLOW)/chains_bad.txt; echo "check_floorplan.py passed a stitch that breaks the chain targets"; exit 1; fi
+	@grep -E '^FAIL  ($(CHAIN_FAULTS)):' $(FLOW)/chains_bad.txt | sed 's/^/  bad case: /'
+	@test $$(grep -cE '^FAIL  ($(CHAIN_FAULTS)):' $(FLOW)/chains_bad.txt) -eq 3 \
+	    || { echo "check_floorplan.py missed a chain fault of tests/cases/chains_bad.def"; exit 1; }
+	@echo "check_floorplan.py fails tests/cases/chains_bad.def as it should"
+
+# Clock trees, the constraints behind them, setup and hold repair
+export CTS_WIRE_LAYER CTS_BUFFERS CTS_MAX_SKEW CTS_MAX_SLEW SRAM_CLOCK_BUFFER SETUP_MARGIN HOLD_MARGIN
+
+$(FLOW)/7_cts/inputs: $(FLOW)/6_stitch/dhe.odb FORCE
+	$(call stamp,$< flow/cts.tcl flow/corners.tcl tools/layout_hooks.tcl $(SDC) $(FLOW_COMMON),$(FLOW_SETTINGS) \
+	    CTS_WIRE_LAYER CTS_BUFFERS CTS_MAX_SKEW CTS_MAX_SLEW SRAM_CLOCK_BUFFER SETUP_MARGIN HOLD_MARGIN)
+
+$(FLOW)/7_cts/dhe.odb: $(FLOW)/7_cts/inputs
+	$(call layout,flow/cts.tcl,INPUT_DB=$(FLOW)/6_stitch/dhe.odb SDC_FILE=constraints/func.sdc)
+
+# Skew and insertion of each clock tree
+$(FLOW)/reports/clocks.txt: $(FLOW)/7_cts/dhe.odb flow/clock_report.tcl flow/corners.tcl
+	@mkdir -p $(@D)
+	INPUT_DB=$< REPORT=$@ $(LAYOUT) flow/clock_report.tcl > $(@D)/clocks.log 2>&1 || { tail -20 $(@D)/clocks.log; exit 1; }
+	@cat $@
+
+# Global routing, repair on its parasitics, fillers
+export FILL_CELLS
+
+$(FLOW)/8_grt/inputs: $(FLOW)/7_cts/dhe.odb FORCE
+	$(call stamp,$< flow/global_route.tcl flow/corners.tcl tools/layout_hooks.tcl $(SDC) $(FLOW_COMMON),$(FLOW_SETTINGS) \
+	    MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_MARGIN HOLD_MARGIN FILL_CELLS)
+
+$(FLOW)/8_grt/dhe.odb: $(FLOW)/8_grt/inputs
+	$(call layout,flow/global_route.tcl,INPUT_DB=$(FLOW)/7_cts/dhe.odb)
+
+# Detailed routing
+export ROUTE_ITERATIONS
+
+$(FLOW)/9_route/inputs: $(FLOW)/8_grt/dhe.odb FORCE
+	$(call stamp,$< $(FLOW)/8_grt/dhe.guide flow/detailed_route.tcl tools/layout_hooks.tcl $(FLOW_COMMON),$(FLOW_SETTINGS) \
+	    MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_ITERATIONS)
+
+$(FLOW)/9_route/dhe.odb: $(FLOW)/9_route/inputs
+	$(call layout,flow/detailed_route.tcl,INPUT_DB=$(FLOW)/8_grt/dhe.odb GUIDES=$(FLOW)/8_grt/dhe.guide \
+	    SDC_FILE=constraints/func.sdc)
+
+# Final database, DEF and netlist, and timing on extracted parasitics
+$(FLOW)/final/inputs: $(FLOW)/9_route/dhe.odb FORCE
+	$(call stamp,$< flow/final.tcl flow/corners.tcl $(SDC) $(FLOW_COMMON),$(FLOW_SETTINGS))
+
+$(FLOW)/final/dhe.odb: $(FLOW)/final/inputs
+	$(call layout,flow/final.tcl,INPUT_DB=$(FLOW)/9_route/dhe.odb)
+
+# GDS with the kit's cell layouts; the SRAM views have no layout
+$(FLOW)/final/dhe.gds: $(FLOW)/final/dhe.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $(FLOW)/final/dhe.def $@ > $(FLOW)/final/gds.log 2>&1 || { tail -20 $(FLOW)/final/gds.log; rm -f $@; exit 1; }
+	@tail -1 $(FLOW)/final/gds.log
+
+# Picture of the routed design
+$(FLOW)/final/dhe.png: $(FLOW)/final/dhe.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(FLOW)/final/dhe.def IMAGE=$@ IMAGE_WIDTH=1000 IMAGE_DENSITY=0 \
+	    IMAGE_LAYERS="M2 M3 M4 M5 M6 M7 M8 M9" openroad -threads $(THREADS) -exit flow/image.tcl > $(FLOW)/final/image.log 2>&1 \
+	    || { tail -5 $(FLOW)/final/image.log; exit 1; }
+	@test -s $@
+
+layout: $(FLOW)/final/dhe.gds $(FLOW)/final/dhe.png
+
+# Gate-level checks of the stitched netlist; the include comes last, so that its first target is not the default
+include tools/checks.mk
+
+# Scan in CI: the chain targets on the stitched design, the shift and reset simulations, and their bad cases
+CI_STEPS += ci-scan
+
+ci-scan: check-chains check-chains-fails checks

@@ -129,7 +129,8 @@ that covers it. Where the cover is a run that has not yet been made, the README 
        (start, end, abort and reset). The BIST mode sets no case analysis on the select and times it
        as a multicycle path of 16 cycles.
      - Assertion in each SRAM wrapper that no enable reaches the SRAM within 16 cycles of a select
-       change. Sign-off slack in the BIST mode.
+       change, which fails the bench when the hold is cut to six cycles. Sign-off slack in the BIST
+       mode.
    * - S2
      - blocks a target
      - Forwarding by word address alone carries counts across the histogram swap. With every token

@@ -56,7 +56,7 @@ def read_lefs(paths):
 
 def read_def(path):
     text = open(path).read()
-    design = {"components": {}, "pins": {}, "blockages": [], "rows": [], "nets": {}, "special": []}
+    design = {"components": {}, "pins": {}, "directions": {}, "blockages": [], "rows": [], "nets": {}, "special": []}
     scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [float(value) / scale for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
     design["die"] = die
@@ -79,6 +79,8 @@ def read_def(path):
         name = re.search(r"- (\S+) \+ NET", entry)
         if not name or "+ SPECIAL" in entry:
             continue
+        direction = re.search(r"\+ DIRECTION (\w+)", entry)
+        design["directions"][name.group(1)] = direction.group(1) if direction else None
         layer = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
         place = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry)
         box = None
@@ -126,6 +128,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--limits", default="signoff/dhe.limits.toml")
+    parser.add_argument("--stitched", action="store_true", help="the scan chains must be stitched")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7"))
     arguments = parser.parse_args()
 
@@ -253,42 +256,88 @@ def main():
     judge("scan flops", not plain, f"{sum(master.startswith('SDF') for master in flops.values())} scan flops, "
           f"{len(plain)} plain rising-edge flops" + (f" ({', '.join(plain[:3])})" if plain else ""))
     # A scan input is traced back through buffers, inverters and lockup latches to the flop or port that
-    # feeds it.
+    # feeds it, and a clock pin through buffers, inverters and clock gates to its clock port.
     net_of = {}
     driver = {}
     for net, pins in design["nets"].items():
         for instance, pin in pins:
             net_of[(instance, pin)] = net
-            if instance == "PIN" or pin in ("QN", "Q", "Y"):
+            if (instance == "PIN" and design["directions"].get(pin) == "INPUT") or pin in ("QN", "Q", "Y", "GCLK"):
                 driver[net] = (instance, pin)
 
     def source(net):
+        latches = []
         for _ in range(64):
             instance, pin = driver.get(net, (None, None))
             master = design["components"].get(instance, ("",))[0]
             if instance == "PIN":
-                return f"port {pin}"
-            if re.match(r"(BUF|INV|HB|DLL)", master):
+                return f"port {pin}", latches
+            if master.startswith("DLL"):
+                latches.append(instance)
+            if re.match(r"(BUF|INV|CKINV|HB|DLL)", master):
                 net = net_of.get((instance, "D" if master.startswith("DLL") else "A"))
                 continue
-            return instance
+            return instance, latches
+        return None, latches
+
+    def clock_of(instance):
+        net = net_of.get((instance, "CLK"))
+        for _ in range(64):
+            owner, pin = driver.get(net, (None, None))
+            if owner == "PIN":
+                return pin
+            master = design["components"].get(owner, ("",))[0]
+            if not re.match(r"(BUF|INV|CKINV|HB|ICG)", master):
+                return None
+            net = net_of.get((owner, "CLK" if master.startswith("ICG") else "A"))
         return None
 
     scan_inputs = {instance: source(net) for (instance, pin), net in net_of.items() if pin == "SI"}
-    looped = sum(feeder == instance for instance, feeder in scan_inputs.items())
-    if looped == len(scan_inputs):
+    looped = sum(feeder == instance for instance, (feeder, latches) in scan_inputs.items())
+    if looped == len(scan_inputs) and not arguments.stitched:
         print(f"NOTE  chains: not stitched yet, each of {looped} scan inputs takes its own flop's output")
     else:
-        successor = {feeder: instance for instance, feeder in scan_inputs.items()}
-        lengths = []
-        for head in (value for value in successor if value and value.startswith("port scan_in")):
-            length, instance = 0, successor[head]
-            while instance in successor and length <= len(scan_inputs):
-                length, instance = length + 1, successor[instance]
-            lengths.append(length + 1)
+        successor = {feeder: instance for instance, (feeder, latches) in scan_inputs.items()}
+        outputs = {source(net)[0]: pin for (instance, pin), net in net_of.items()
+                   if instance == "PIN" and design["directions"].get(pin) == "OUTPUT" and pin.startswith("scan_out")}
+        chains = []
+        for head in sorted(value for value in successor if value and value.startswith("port scan_in")):
+            chain, instance = [], successor[head]
+            while instance is not None and len(chain) <= len(scan_inputs):
+                chain.append(instance)
+                instance = successor.get(instance)
+            chains.append((head[5:], chain))
+        lengths = [len(chain) for port, chain in chains]
         balanced = bool(lengths) and max(lengths) <= (1 + CHAIN_BALANCE) * min(lengths)
         judge("chains", len(lengths) == CHAINS and balanced and sum(lengths) == len(scan_inputs),
               f"{len(lengths)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops, {len(scan_inputs)} scan flops")
+
+        # Lockup latches: one wherever a chain passes to another clock, clocked by the launching clock
+        changes, wrong = 0, []
+        for port, chain in chains:
+            for previous, instance in zip(chain, chain[1:]):
+                launch, capture = clock_of(previous), clock_of(instance)
+                latches = scan_inputs[instance][1]
+                if launch is None or capture is None:
+                    wrong.append(f"{instance} has no clock port")
+                elif launch != capture:
+                    changes += 1
+                    if len(latches) != 1 or clock_of(latches[0]) != launch:
+                        wrong.append(f"{previous} ({launch}) to {instance} ({capture})")
+                elif latches:
+                    wrong.append(f"{latches[0]} between two {launch} flops")
+        judge("lockup latches", not wrong, f"{changes} clock changes" + (f"; wrong: {', '.join(wrong[:3])}" if wrong else ""))
+
+        # Chain ends: each at its own scan_out, none on a synchronizer's first stage
+        wrong = []
+        for port, chain in chains:
+            end = chain[-1] if chain else None
+            expected = port.replace("scan_in", "scan_out")
+            if outputs.get(end) != expected:
+                wrong.append(f"{port} ends at {outputs.get(end, 'no scan_out')}")
+            if end and "sync_stage1" in end:
+                wrong.append(f"{port} ends on {end}")
+        judge("chain ends", bool(chains) and not wrong, f"{len(chains)} chains" + (f"; wrong: {', '.join(wrong[:3])}" if wrong else ""))
 
     failed = results.count(False)
     print(f"{len(results) - failed} passed, {failed} failed")

@@ -31,3 +31,23 @@ BUMP_OFFSET = 25
 PLACE_DENSITY = 0.62
 MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M7
+
+# Scan chains
+SCAN_CHAINS = 24
+SCAN_BAND = 2.7
+SCAN_ENABLE_FANOUT = 32
+
+# Clock trees and repair; times in ps
+CTS_WIRE_LAYER = M5
+CTS_BUFFERS = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+CTS_MAX_SKEW = 30
+CTS_MAX_SLEW = 60
+SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_R
+SETUP_MARGIN = 20
+HOLD_MARGIN = 5
+
+# Routing and fill
+# Each threshold voltage has its own fillers, since a row of LVT or SLVT cells needs its implant carried on.
+FILL_CELLS = $(foreach vt,R L SL,DECAPx10_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
+    DECAPx2_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+ROUTE_ITERATIONS = 64

@@ -76,7 +76,28 @@ proc size {inst} {
 
 # Each macro goes down by its lower-left corner. The pins lie on the west edge in R0, on the east edge
 # under MY.
+# The register file's M4 obstruction leaves a strip open along its pin edge, and where an M3 track ran
+# 8 nm inside that edge the router left spacing markers at every pin. So each macro moves by less than
+# a track pitch, staying in the core, until the nearest M3 track lies 16 nm inside its pin edge.
 proc put {inst x y orientation} {
+    set block [ord::get_db_block]
+    set dbu [expr {double([[[ord::get_db] getTech] getDbUnitsPerMicron])}]
+    set tracks [[$block findTrackGrid [[[ord::get_db] getTech] findLayer M3]] getGridX]
+    set origin [expr {[lindex $tracks 0] / $dbu}]
+    set pitch [expr {([lindex $tracks 1] - [lindex $tracks 0]) / $dbu}]
+    lassign [size $inst] width height
+    if {$orientation eq "MY"} {
+        set target [expr {$x + $width - 0.016}]
+    } else {
+        set target [expr {$x + 0.016}]
+    }
+    set x [expr {$x + $origin + round(($target - $origin) / $pitch) * $pitch - $target}]
+    set core [$block getCoreArea]
+    if {$x < [$core xMin] / $dbu - 1e-6} {
+        set x [expr {$x + $pitch}]
+    } elseif {$x + $width > [$core xMax] / $dbu + 1e-6} {
+        set x [expr {$x - $pitch}]
+    }
     place_macro -macro_name [$inst getName] -location [list [format %.3f $x] [format %.3f $y]] -orientation $orientation
     $inst setPlacementStatus FIRM
 }

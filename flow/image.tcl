@@ -15,5 +15,7 @@ foreach layer [[[ord::get_db] getTech] getLayers] {
     if {![regexp {^[MV]\d$} $name]} continue
     lappend options -display_option [list Layers/$name [expr {$name in $::env(IMAGE_LAYERS)}]]
 }
-lappend options -display_option {{Heat Maps/Placement Density} true}
+if {![info exists ::env(IMAGE_DENSITY)] || $::env(IMAGE_DENSITY)} {
+    lappend options -display_option {{Heat Maps/Placement Density} true}
+}
 save_image -width $::env(IMAGE_WIDTH) {*}$options $::env(IMAGE)

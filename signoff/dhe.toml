@@ -8,6 +8,14 @@ synth = "build/flow/1_synth/dhe.v"
 def = "build/flow/final/dhe.def"
 gds = "build/flow/final/dhe.gds"
 
+# Supplies enter at the bumps, one feed point at each bump's centre on its M9 strap (flow/power_grid.tcl)
+[power]
+sources.VDD = [["M9", 25.0, 25.0], ["M9", 25.0, 75.0], ["M9", 25.0, 125.0], ["M9", 125.0, 25.0], ["M9", 125.0, 75.0],
+    ["M9", 125.0, 125.0], ["M9", 225.0, 25.0], ["M9", 225.0, 75.0], ["M9", 225.0, 125.0], ["M9", 325.0, 25.0],
+    ["M9", 325.0, 75.0], ["M9", 325.0, 125.0]]
+sources.VSS = [["M9", 75.0, 25.0], ["M9", 75.0, 75.0], ["M9", 75.0, 125.0], ["M9", 175.0, 25.0], ["M9", 175.0, 75.0],
+    ["M9", 175.0, 125.0], ["M9", 275.0, 25.0], ["M9", 275.0, 75.0], ["M9", 275.0, 125.0]]
+
 # Modes
 
 [[mode]]
@@ -41,6 +49,11 @@ name = "fakeregfile_128x64"
 model = ["tb/dhe_fault_pkg.sv", "tb/macros/fakeregfile_128x64.sv"]
 
 # Scan is stitched after placement
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a scan chain passes from one clock to another"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
