@@ -49,3 +49,23 @@ path is an estimate. Placement runs use placement parasitics and ideal clocks.
      - n/a
      - n/a
      - `s01_sources.rst <s01_sources.rst>`_
+   * - r03
+     - ``42e6b3c``
+     - global route
+     - +96 / +96 (SS, global-route parasitics)
+     - 0 / 0
+     - +5.1 ps at FF, all modes
+     - 5 tracks on 5 edges
+     - not routed
+     - 104,476 besides taps and fillers, with clock, hold and port buffers
+     - `r03_clock_tree_global_route.rst <r03_clock_tree_global_route.rst>`_
+   * - s02
+     - ``f66fe87``
+     - sign-off on the sources
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `s02_sources.rst <s02_sources.rst>`_

@@ -15,28 +15,29 @@ edge, the M9 straps and the placement density.
 
 ## Targets and results
 
-The design is **not signed off**. Figures come from commit `b589c41` (RTL unchanged since
-`d95fe97`); each names its run in [runs/](runs/README.rst). Timing rests on the typical-only SRAM
-views, so slack figures are estimates.
+The design is **not signed off**. Figures come from the RTL of commit `f66fe87` and the flow of
+commit `42e6b3c`; each names its run in [runs/](runs/README.rst). Timing rests on the typical-only
+SRAM views, so slack figures are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, func and bist, 850 MHz | slack >= 0 | +27 ps at global placement, ideal clocks; not routed | r02 |
-| Setup in shift and capture, hold at SS and FF | slack >= 0 | not yet timed | open |
-| Token rate, sustained workload | 1.0 token/cycle | 1.0 | s01 |
-| Header latency | <= 2,048 cycles | 1,573 (worst workload block) | s01 |
+| Setup at SS, func and bist, 850 MHz | slack >= 0 | +96 ps at global route (+27 ps at placement); not detail-routed | r03 |
+| Setup in shift and capture at SS | slack >= 0 | +4,223 ps at global route | r03 |
+| Hold at SS and FF, all modes | slack >= 0 | +5.1 ps at FF at global route | r03 |
+| Token rate, sustained workload | 1.0 token/cycle | 1.0 | s02 |
+| Header latency | <= 2,048 cycles | 1,573 (worst workload block) | s02 |
 | Size | about 50,000 cells | 90,446 synthesized, 96,457 placed (sort width 6, the nearest setting) | r02 |
 | SRAMs | 10 | 10 | r02 |
-| Utilization, core less keep-out | 53% | 54.4% | r02 |
+| Utilization, core less keep-out | 53% | 54.4% at placement | r02 |
 | Outline | 2:1 | 328.9 x 164.4 um core | r02 |
 | SLVT share | <= 32% of cells | 1.5% | r02 |
-| Signal layers | M1 to M7 | M2 to M7 set; not routed | r02 |
-| Scan | 24 chains within 2% | flops swapped, chains not stitched | open |
+| Scan | 24 chains within 2% | 24 chains of 866 or 867 flops, 8 lockup latches; shift simulation passes | r03 |
+| Routing | signals M1 to M7 | M2 to M7, 5 tracks of overflow at global route | r03 |
 | Static IR drop | <= 2.4% at SS | not run | open |
 | Coverage | 90% lines and branches | 99.5% lines, 99.0% branches | s01 |
-| Mutants | 85% of 30, 70% of 20 control | 45 of 50 caught | s01 |
+| Mutants | 85% of 30, 70% of 20 control | 48 of 50 caught | s02 |
 | Equivalence, placed netlist to RTL | proved | proved | r02 |
-| DRC, LVS | clean | not routed | open |
+| DRC, LVS | clean | not detail-routed | open |
 
 ## Status
 
@@ -47,17 +48,22 @@ Closed:
 - The whole RTL at full size, with the sort width set from the first synthesis count.
 - The testbench: eleven runs that pass on the RTL, including every review case, and a
   sixteen-instance TAP chain bench.
-- Constraints for the four modes, the flow through global placement on the designed floorplan, the
-  floorplan and scan target check, the equivalence proof and the early sign-off run, all in CI.
+- Constraints for the four modes; the flow through global placement on the designed floorplan, with
+  the floorplan and scan target check, the equivalence proof and the early sign-off run; scan
+  stitching with the chain check, the scan shift simulation and the four-state reset simulation. CI
+  runs all of these.
+- Clock trees, hold repair over the four modes at SS and FF, and global routing (run r03).
 
 Open:
-- Scan chain stitching, clock trees, hold repair, routing, GDS and a whole sign-off run.
+- Detailed routing, GDS, and the first whole sign-off run with its pending list. The stages exist
+  (`make build/flow/final/dhe.gds`) but no routed database has been judged yet.
 - Size: the design is about twice the planned 50,000 cells. Most of the excess is flops in the header
   builder (tree builder queues, length and code tables) and the sorter's merge queues.
-- Five surviving mutants (run s01), each a gap of the bench.
-- The own scripts for the scan shift simulation, the four-state reset simulation of the netlist, and
-  the BIST IR load.
-- CI takes about 50 minutes against an aim of 20, most of it in the mutant check and the early
+- Two surviving mutants that no port can show (run s02).
+- The BIST IR load against the workload's, and the static IR drop.
+- The clk tree spreads 155 ps over all registers at SS because the header's gated branch is not
+  balanced with the rest (run r03).
+- CI takes about an hour against an aim of 20 minutes, most of it in the mutant check and the early
   sign-off run.
 
 Flat timing across a hierarchy does not arise: `dhe` is implemented as one level.
@@ -77,13 +83,16 @@ make ci
 
 It runs the model's tests, `signoff run signoff/dhe.toml --only lock,design,bench,mutants,coverage`,
 the flow through global placement with the floorplan check, the equivalence proof of the placed
-netlist, and `signoff run --early` on the placed DEF, and ends with a line that counts the steps
-passed and failed. Other targets:
+netlist, `signoff run --early` on the placed DEF, and the scan stitching with the chain check and
+the scan shift and reset simulations, and ends with a line that counts the steps passed and failed.
+Other targets:
 
 | Target | What it does |
 |---|---|
 | `make ci-flow` | synthesis, floorplan, scan flops, power grid and global placement in `build/flow/` |
 | `make timing` | placed timing by mode and unit |
+| `make build/flow/8_grt/dhe.odb` | scan stitching, clock trees, repair and global routing |
+| `make build/flow/final/dhe.gds` | detailed routing, the final database and the GDS |
 | `make build/flow/dhe_placed.png` | the layout picture |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
 
