@@ -187,11 +187,11 @@ $(FLOW)/reports/clocks.txt: $(FLOW)/7_cts/dhe.odb flow/clock_report.tcl flow/cor
 	@cat $@
 
 # Global routing, repair on its parasitics, fillers
-export FILL_CELLS
+export FILL_CELLS SLEW_MARGIN CAP_MARGIN
 
 $(FLOW)/8_grt/inputs: $(FLOW)/7_cts/dhe.odb FORCE
 	$(call stamp,$< flow/global_route.tcl flow/corners.tcl tools/layout_hooks.tcl $(SDC) $(FLOW_COMMON),$(FLOW_SETTINGS) \
-	    MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_MARGIN HOLD_MARGIN FILL_CELLS)
+	    MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN CAP_MARGIN FILL_CELLS)
 
 $(FLOW)/8_grt/dhe.odb: $(FLOW)/8_grt/inputs
 	$(call layout,flow/global_route.tcl,INPUT_DB=$(FLOW)/7_cts/dhe.odb)

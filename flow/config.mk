@@ -45,6 +45,8 @@ CTS_MAX_SLEW = 60
 SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_R
 SETUP_MARGIN = 20
 HOLD_MARGIN = 5
+SLEW_MARGIN = 20
+CAP_MARGIN = 10
 
 # Routing and fill
 # Each threshold voltage has its own fillers, since a row of LVT or SLVT cells needs its implant carried on.

@@ -36,6 +36,9 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+# The timing repairs leave a few small drivers on wide fanouts, and extraction reads slower edges
+# than the estimate, so the limits are met once more with a margin.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_repaired.rpt
 estimate_parasitics -global_routing
