@@ -69,3 +69,13 @@ path is an estimate. Placement runs use placement parasitics and ideal clocks.
      - n/a
      - n/a
      - `s02_sources.rst <s02_sources.rst>`_
+   * - r04
+     - ``42e6b3c``
+     - detailed route, GDS
+     - not judged
+     - not judged
+     - not judged
+     - n/a
+     - 0 (router's check)
+     - as r03
+     - `r04_routed_first_signoff.rst <r04_routed_first_signoff.rst>`_

@@ -37,7 +37,7 @@ SRAM views, so slack figures are estimates.
 | Coverage | 90% lines and branches | 99.5% lines, 99.0% branches | s01 |
 | Mutants | 85% of 30, 70% of 20 control | 48 of 50 caught | s02 |
 | Equivalence, placed netlist to RTL | proved | proved | r02 |
-| DRC, LVS | clean | not detail-routed | open |
+| DRC, LVS | clean | 0 markers by the router's check; the kit's deck and LVS not run | r04 |
 
 ## Status
 
@@ -55,8 +55,8 @@ Closed:
 - Clock trees, hold repair over the four modes at SS and FF, and global routing (run r03).
 
 Open:
-- Detailed routing, GDS, and the first whole sign-off run with its pending list. The stages exist
-  (`make build/flow/final/dhe.gds`) but no routed database has been judged yet.
+- The first whole sign-off run and its pending list. Detailed routing (0 markers by the router's
+  check) and a GDS exist (run r04), but no sign-off check has judged the routed design yet.
 - Size: the design is about twice the planned 50,000 cells. Most of the excess is flops in the header
   builder (tree builder queues, length and code tables) and the sorter's merge queues.
 - Two surviving mutants that no port can show (run s02).
