@@ -33,11 +33,11 @@ SRAM views, so slack figures are estimates.
 | SLVT share | <= 32% of cells | 1.5% | r02 |
 | Scan | 24 chains within 2% | 24 chains of 866 or 867 flops, 8 lockup latches; shift simulation passes | r03 |
 | Routing | signals M1 to M7 | M2 to M7, 5 tracks of overflow at global route | r03 |
-| Static IR drop | <= 2.4% at SS | not run | open |
+| Static IR drop | <= 2.4% at SS | VDD 15.7%, VSS 21.3% (first sign-off run, unfinished) | r04 |
 | Coverage | 90% lines and branches | 99.5% lines, 99.0% branches | s01 |
 | Mutants | 85% of 30, 70% of 20 control | 48 of 50 caught | s02 |
 | Equivalence, placed netlist to RTL | proved | proved | r02 |
-| DRC, LVS | clean | 0 markers by the router's check; the kit's deck and LVS not run | r04 |
+| DRC, LVS | clean | LVS passes; 0 markers by the router's check; the kit's DRC deck not finished | r04 |
 
 ## Status
 
@@ -55,8 +55,9 @@ Closed:
 - Clock trees, hold repair over the four modes at SS and FF, and global routing (run r03).
 
 Open:
-- The first whole sign-off run and its pending list. Detailed routing (0 markers by the router's
-  check) and a GDS exist (run r04), but no sign-off check has judged the routed design yet.
+- Sign-off of the routed design (run r04, unfinished): slack, LVS, equivalence and the bench pass;
+  IR drop (21.3%), 42 slow pins, 228 unnamed crossings and the unread reserved token bits fail, and
+  no pending list exists yet.
 - Size: the design is about twice the planned 50,000 cells. Most of the excess is flops in the header
   builder (tree builder queues, length and code tables) and the sorter's merge queues.
 - Two surviving mutants that no port can show (run s02).
