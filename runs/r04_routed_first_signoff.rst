@@ -33,7 +33,7 @@ not ended when this record was written. The checks that had ended:
    FAIL  ir           0 of 2  VDD 15.7%, VSS 21.3% against 2.4%
 
 Still running at that time: clocks, routing, drc, gatesim, rtl, mutants and the SDC checks. Slack passed
-in every mode and corner, with setup at +378 ps at SS and hold at +6.8 ps at FF.
+in every mode and corner (78 of 78 items).
 
 **Diagnosis and next fixes.** The reserved token bits are unread by design and need an
 ``[[allow]]`` entry with that reason. The crossings need their schemes named (reset for ``rst_n`` and
