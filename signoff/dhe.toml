@@ -8,8 +8,11 @@ synth = "build/flow/1_synth/dhe.v"
 def = "build/flow/final/dhe.def"
 gds = "build/flow/final/dhe.gds"
 
-# Supplies enter at the bumps, one feed point at each bump's centre on its M9 strap (flow/power_grid.tcl)
+# Power is taken over the workload's full-rate intake. Supplies enter at the bumps, one feed point at
+# each bump's centre on its M9 strap (flow/power_grid.tcl).
 [power]
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"
 sources.VDD = [["M9", 25.0, 25.0], ["M9", 25.0, 75.0], ["M9", 25.0, 125.0], ["M9", 125.0, 25.0], ["M9", 125.0, 75.0],
     ["M9", 125.0, 125.0], ["M9", 225.0, 25.0], ["M9", 225.0, 75.0], ["M9", 225.0, 125.0], ["M9", 325.0, 25.0],
     ["M9", 325.0, 75.0], ["M9", 325.0, 125.0]]
@@ -47,6 +50,71 @@ model = ["tb/dhe_fault_pkg.sv", "tb/macros/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/dhe_fault_pkg.sv", "tb/macros/fakeregfile_128x64.sv"]
+
+# Clock-domain crossings. clk, cfg_clk and tck come from unrelated sources, and the three resets are
+# asynchronous pins.
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.sync_stage1"]
+reason = "rst_n is sampled by a two-flop synchronizer on clk, which releases the encoder's synchronous reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_port.u_reset_sync.sync_stage1"]
+reason = "cfg_rst_n is sampled by a two-flop synchronizer on cfg_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+to = ["u_tap.*"]
+reason = "IEEE 1149.1 asks for a TAP reset that acts without tck, so trst_n clears the TAP flops directly; tck is held still while trst_n is low and until after it rises, as the integration notes require"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.access_request", "u_regs.access_acknowledge"]
+reason = "four-phase handshake of the register port, one request and one acknowledge bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.bist_request"]
+reason = "BIST request from the TAP, a level held until the TAP drops it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist.done", "u_bist.running", "u_bist.waiting"]
+reason = "BIST state levels read by the TAP; the results are taken only once the synchronized done is seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.setup"]
+reason = "TEST_SETUP bits are written before the BIST request rises and do not change while it is high, so each bit settles on its own"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.access_address", "u_cfg_port.access_write", "u_cfg_port.access_write_data"]
+to = ["u_regs.address", "u_regs.write", "u_regs.write_data"]
+reason = "register access held by cfg_clk while the request is high, taken on clk after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.access_read_data"]
+to = ["u_cfg_port.cfg_rdata"]
+reason = "read data held by clk while the acknowledge is high, taken on cfg_clk after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist.result_address", "u_bist.result_done", "u_bist.result_fail"]
+to = ["u_tap.data_shift"]
+reason = "BIST results are held once done rises, and the TAP captures them only while the synchronized done is high"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[30]", "s_axis_tdata[29]", "s_axis_tdata[28]", "s_axis_tdata[27]", "s_axis_tdata[26]",
+    "s_axis_tdata[25]", "s_axis_tdata[24]", "s_axis_tdata[23]"]
+reason = "bits 30:23 of a token are reserved and ignored, as the specification's token format states"
 
 # Scan is stitched after placement
 

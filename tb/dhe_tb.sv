@@ -550,6 +550,9 @@ module dhe_tb;
     worst = u_streams.worst_header(worst_block);
     $display("FIGURE tokens_per_cycle %0.4f", real'(u_streams.token_count) / real'(cycles));
     $display("FIGURE header_cycles %0d", worst);
+    // Window of full-rate intake, over which sign-off takes the power
+    $display("FIGURE steady_from_ns %0.1f", u_streams.first_taken_time);
+    $display("FIGURE steady_to_ns %0.1f", u_streams.last_taken_time);
     if (u_streams.token_count < cycles) begin
       error($sformatf("workload: %0d tokens took %0d cycles", u_streams.token_count, cycles));
     end

@@ -73,6 +73,8 @@ module dhe_tb_streams (
   int last_progress;
   int ready_rise_cycle;
   bit ready_seen;
+  realtime first_taken_time;
+  realtime last_taken_time;
   int seed;
   logic [31:0] random_state;
 
@@ -397,6 +399,10 @@ module dhe_tb_streams (
       streams_ended += s_axis_tlast;
       if (bus_mode == SOURCE_CASE) begin
         taken_cycle[next_token] = cycle;
+        if (next_token == 0) begin
+          first_taken_time = $realtime;
+        end
+        last_taken_time = $realtime;
         paused = token_file[next_token + 1][33];
         next_token++;
       end else if (bus_mode == SOURCE_FILLER && filler_left > 0) begin
