@@ -136,6 +136,25 @@ foreach members $chains {
         lappend chain {*}$group
     }
     lappend chain {*}[lsearch -all -inline -exact -not $tail $last] $last
+
+    # A synchronizer's first stage may feed nothing but its second stage and the next scan input, so
+    # none may stand just ahead of a lockup latch. Such a flop trades places with the nearest earlier
+    # flop of its clock that is no first stage.
+    for {set position 1} {$position < [llength $chain] - 1} {incr position} {
+        set here [lindex $chain $position]
+        if {[lindex $here 3] eq [lindex $chain $position+1 3]} continue
+        if {![string match *sync_stage1* [[lindex $here 0] getName]]} continue
+        set earlier [expr {$position - 1}]
+        while {$earlier >= 0 && [lindex $chain $earlier 3] eq [lindex $here 3]
+               && [string match *sync_stage1* [[lindex $chain $earlier 0] getName]]} {
+            incr earlier -1
+        }
+        if {$earlier < 0 || [lindex $chain $earlier 3] ne [lindex $here 3]} {
+            error "scan stitch: [[lindex $here 0] getName] ends a clock group of chain [llength $ordered] and has no flop to trade with"
+        }
+        lset chain $position [lindex $chain $earlier]
+        lset chain $earlier $here
+    }
     lappend ordered $chain
 }
 
