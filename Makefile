@@ -5,14 +5,14 @@ include flow/config.mk
 export PLATFORM_DIR MACROS THREADS
 export CORE_UTILIZATION CORE_ASPECT CORE_WIDTH CORE_MARGIN KEEPOUT_SIZE TOKEN_CHANNEL TOKEN_STAGGER
 export HISTOGRAM_CHANNEL MACRO_HALO TAP_DISTANCE
-export RAIL_WIDTH M5_STRAP M6_STRAP M7_STRAP M8_STRAP M9_WIDTH MACRO_STRAP BUMP_PITCH BUMP_OFFSET
+export RAIL_WIDTH M5_STRAP M6_STRAP M7_STRAP M8_STRAP M9_STRAP SRAM_M5 SRAM_M6 SRAM_M7 REGFILE_M5 REGFILE_M6 REGFILE_M7 BUMP_PITCH BUMP_OFFSET
 export PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
 SHELL = bash
 .SHELLFLAGS = -o pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: all ci ci-model ci-sources ci-flow ci-equivalence ci-early check-floorplan check-floorplan-fails check-chains \
-    check-chains-fails layout timing FORCE
+    check-chains-fails layout timing views signoff signoff-checks FORCE
 
 FLOW = build/flow
 RTL_LIST ?= rtl/files.f
@@ -89,8 +89,8 @@ $(FLOW)/3_scan/dhe.odb: $(FLOW)/3_scan/inputs
 
 # Power grid
 $(FLOW)/4_grid/inputs: $(FLOW)/3_scan/dhe.odb FORCE
-	$(call stamp,$< flow/power_grid.tcl $(FLOW_COMMON),$(FLOW_SETTINGS) RAIL_WIDTH M5_STRAP M6_STRAP M7_STRAP M8_STRAP M9_WIDTH \
-	    MACRO_STRAP MACRO_HALO BUMP_PITCH BUMP_OFFSET)
+	$(call stamp,$< flow/power_grid.tcl $(FLOW_COMMON),$(FLOW_SETTINGS) RAIL_WIDTH M5_STRAP M6_STRAP M7_STRAP M8_STRAP M9_STRAP \
+	    SRAM_M5 SRAM_M6 SRAM_M7 REGFILE_M5 REGFILE_M6 REGFILE_M7 MACRO_HALO BUMP_PITCH BUMP_OFFSET)
 
 $(FLOW)/4_grid/dhe.odb: $(FLOW)/4_grid/inputs
 	$(call layout,flow/power_grid.tcl,INPUT_DB=$(FLOW)/3_scan/dhe.odb)
@@ -207,12 +207,20 @@ $(FLOW)/9_route/dhe.odb: $(FLOW)/9_route/inputs
 	$(call layout,flow/detailed_route.tcl,INPUT_DB=$(FLOW)/8_grt/dhe.odb GUIDES=$(FLOW)/8_grt/dhe.guide \
 	    SDC_FILE=constraints/func.sdc)
 
+# Slew, capacitance and hold repair on the extracted routed design, as an ECO
+$(FLOW)/10_eco/inputs: $(FLOW)/9_route/dhe.odb FORCE
+	$(call stamp,$< flow/eco.tcl flow/corners.tcl tools/layout_hooks.tcl $(SDC) $(FLOW_COMMON),$(FLOW_SETTINGS) \
+	    MIN_ROUTING_LAYER MAX_ROUTING_LAYER HOLD_MARGIN SLEW_MARGIN CAP_MARGIN FILL_CELLS ROUTE_ITERATIONS)
+
+$(FLOW)/10_eco/dhe.odb: $(FLOW)/10_eco/inputs
+	$(call layout,flow/eco.tcl,INPUT_DB=$(FLOW)/9_route/dhe.odb)
+
 # Final database, DEF and netlist, and timing on extracted parasitics
-$(FLOW)/final/inputs: $(FLOW)/9_route/dhe.odb FORCE
+$(FLOW)/final/inputs: $(FLOW)/10_eco/dhe.odb FORCE
 	$(call stamp,$< flow/final.tcl flow/corners.tcl $(SDC) $(FLOW_COMMON),$(FLOW_SETTINGS))
 
 $(FLOW)/final/dhe.odb: $(FLOW)/final/inputs
-	$(call layout,flow/final.tcl,INPUT_DB=$(FLOW)/9_route/dhe.odb)
+	$(call layout,flow/final.tcl,INPUT_DB=$(FLOW)/10_eco/dhe.odb)
 
 # GDS with the kit's cell layouts; the SRAM views have no layout
 $(FLOW)/final/dhe.gds: $(FLOW)/final/dhe.odb flow/gds.py
@@ -227,6 +235,35 @@ $(FLOW)/final/dhe.png: $(FLOW)/final/dhe.odb flow/image.tcl
 	@test -s $@
 
 layout: $(FLOW)/final/dhe.gds $(FLOW)/final/dhe.png
+
+# Hand-off views: GDS, abstract, a timing model for each corner, parasitics, netlist and constraints
+VIEWS = build/views
+$(VIEWS)/dhe_slow.lib: $(FLOW)/final/dhe.odb flow/views.tcl flow/corners.tcl $(SDC)
+	@mkdir -p $(@D)
+	INPUT_DB=$< CORNER=slow VIEWS_DIR=$(@D) $(LAYOUT) flow/views.tcl > $(@D)/slow.log 2>&1 || { tail -20 $(@D)/slow.log; exit 1; }
+
+$(VIEWS)/dhe_fast.lib: $(FLOW)/final/dhe.odb flow/views.tcl flow/corners.tcl $(SDC)
+	@mkdir -p $(@D)
+	INPUT_DB=$< CORNER=fast VIEWS_DIR=$(@D) $(LAYOUT) flow/views.tcl > $(@D)/fast.log 2>&1 || { tail -20 $(@D)/fast.log; exit 1; }
+
+$(VIEWS)/dhe.gds: $(FLOW)/final/dhe.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+views: $(VIEWS)/dhe_slow.lib $(VIEWS)/dhe_fast.lib $(VIEWS)/dhe.gds
+	@ls $(VIEWS)/dhe.gds $(VIEWS)/dhe.lef $(VIEWS)/dhe_slow.lib $(VIEWS)/dhe_fast.lib $(VIEWS)/dhe.spef $(VIEWS)/dhe.v \
+	    $(foreach mode,func bist shift capture,$(VIEWS)/dhe_$(mode).sdc)
+
+# Sign-off: the layout to GDS, the hand-off views, the project's own checks on the final design, then
+# the whole sign-off run
+FINAL_CHECKS = build/checks_final
+signoff-checks: $(FLOW)/final/dhe.gds
+	python3 flow/check_floorplan.py --stitched $(FLOW)/final/dhe.def
+	$(MAKE) --no-print-directory checks CHECKS_DIR=$(FINAL_CHECKS) SHIFT_NETLIST=$(FLOW)/final/dhe.v \
+	    RESET_NETLIST=$(FLOW)/final/dhe.v
+
+signoff: layout views signoff-checks
+	signoff run signoff/dhe.toml -j 4
 
 # Gate-level checks of the stitched netlist; the include comes last, so that its first target is not the default
 include tools/checks.mk

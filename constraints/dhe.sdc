@@ -61,9 +61,13 @@ if {$mode eq "func"} {
 }
 
 # Drivers and loads
+# The block's timing views are written without drivers, because a timing model counts the driver's
+# delay into every arc and the integrating level brings its own.
 set inputs [all_inputs -no_clocks]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk cfg_clk tck}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $inputs
+if {![info exists ::dhe_views]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk cfg_clk tck}]
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $inputs
+}
 set_load 4 [get_ports {s_axis_tready m_axis_tdata* m_axis_tkeep* m_axis_tvalid m_axis_tlast}]
 set_load 10 [get_ports {cfg_rdata* cfg_ack tdo tdo_en scan_out*}]
 

@@ -295,6 +295,51 @@ and table writes run beside the run-length coding and are off this path. The mod
 for each block from its own step counts, and the RTL's measured header time must stay within 2,048
 cycles at every ``SORT_WIDTH`` from 6 to 12.
 
+Floorplan and power grid
+========================
+
+The core holds the cells and the SRAMs at 53% utilization over the core less the keep-out, twice as
+wide as it is high. With the measured area (*Runs*, r05) that gives 328.9 x 164.4 um, inside a die of
+333.7 x 169.0 um. The keep-out (25 x 25 um) sits on the horizontal midline, a third of the width in
+from the west edge, and holds no cell and no wire below M8.
+
+SRAMs are placed flush with the core edge, R0 or MY only, their pin edges facing logic:
+
+===========================  ====================  ===========================================
+SRAM                         Place                 Reason
+===========================  ====================  ===========================================
+Token ring TB0 to TB3        south-west, north     none shares an x range with another or with
+                             west of the keep-out, the keep-out; TB0 and TB1 face one channel
+                             north and south east  of ingest logic
+                             of it, staggered
+Histograms                   north edge beside     pins face each other across the histogram
+                             the ingest            logic
+Workspaces                   back to back on the   under the sorter and the tree builder
+                             south edge below TB2
+Code tables                  north-east and        beside the packer, one a lane
+                             south-east corners
+===========================  ====================  ===========================================
+
+Tokens enter on the west edge, the coded stream leaves on the east edge, and every other port is on
+the south edge. Signals use M2 to M7. M8 and M9 carry only the supply.
+
+**Power grid.** The supply enters at bumps on a 50 um grid, VDD and VSS in alternate columns, the
+first VDD bump 25 um from the lower-left corner. Each net therefore has a bump column every 100 um,
+and the current of the cells between two columns of one net travels up to 50 um sideways, which only
+M8 can carry. At about 1.4 W/mm2 and 0.63 V, a 100 um wide band draws 0.22 mA for each um of
+height, and one strap pair of width w at pitch p drops about 1.1 mV x p/w over those 50 um. M8 is
+therefore as dense as its rules allow (2.0 um straps, the widest, at 1.0 um spacing, a VDD and VSS
+pair every 6 um), and M9 has 2.0 um straps in pairs every 6.67 um, an odd number of straps between
+two bump columns so that one strap of the right net is centred under every bump. Below them the
+core has M1 and M2 rails, M5 and M6 straps every 10.8 um and M7 every 21.6 um.
+
+An SRAM draws several times the current density of the logic, and a register file (about 6 mW in
+8.4 x 33.6 um at the sign-off load) far more, so each macro has its own M5, M6 and M7 straps over its
+M4 supply pins, joined to the core's M8: every 2.7 um on M5 and M6 and 5.4 um on M7 over the SRAMs,
+every 1.6, 2.0 and 2.7 um over the register files. The west and east edges lie next to VDD columns
+but 50 to 75 um from the nearest VSS column, so VSS drops most around the histogram and code-table
+register files there.
+
 Clocks, resets and modes
 ========================
 

@@ -236,9 +236,10 @@ def main():
     judge("routing layers", limit is not None and limit.group(1) == top,
           f"signals up to {top}, the specification's top layer {limit.group(1) if limit else 'not found'}")
 
-    # Utilization over the core less the keep-out
+    # Utilization over the core less the keep-out; fillers and decaps of a routed design don't count
     cell_area = sum(masters[master]["width"] * masters[master]["height"]
-                    for master, status, x, y, orientation in design["components"].values())
+                    for master, status, x, y, orientation in design["components"].values()
+                    if not master.startswith(("FILLER", "DECAP")))
     utilization = 100 * cell_area / (width * height - size * size)
     target = float(config["CORE_UTILIZATION"])
     judge("utilization", abs(utilization - target) <= UTILIZATION_BAND,
@@ -246,7 +247,7 @@ def main():
 
     # Threshold voltages
     cells = [master for master, status, x, y, orientation in design["components"].values()
-             if not masters[master]["block"] and not master.startswith("TAPCELL")]
+             if not masters[master]["block"] and not master.startswith(("TAPCELL", "FILLER", "DECAP"))]
     slvt = sum(master.endswith("_SL") for master in cells)
     judge("SLVT share", slvt <= SLVT_SHARE * len(cells), f"{slvt} of {len(cells)} cells ({100 * slvt / max(len(cells), 1):.1f}%)")
 

@@ -47,12 +47,15 @@ add_pdn_stripe -grid core -layer M2 -width $::env(RAIL_WIDTH) -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset [expr {$m5_pitch / 4}]
 add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch -offset [expr {$m6_pitch / 4}]
 add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset [expr {$m7_pitch / 4}]
-add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset [expr {$m8_pitch / 4}]
+add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -spacing [expr {$m8_pitch / 2 - $m8_width}] \
+    -offset [expr {$m8_pitch / 4 - $m8_width / 2}]
 
-# The M9 straps run under the bump columns, VDD and VSS in turn.
-set m9_width $::env(M9_WIDTH)
-add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch [expr {2 * $pitch}] \
-    -offset [expr {$offset - $core_x0 - $m9_width / 2}] -spacing [expr {$pitch - $m9_width}] -starts_with POWER
+# The M9 straps come in VDD and VSS pairs, an odd number of straps to two bump columns, so that one
+# strap of the bump's own net lies centred under every bump.
+lassign $::env(M9_STRAP) m9_width m9_count
+set m9_pitch [expr {round(2000.0 * $pitch / $m9_count) / 1000.0}]
+add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -spacing [expr {floor(500.0 * $m9_pitch - 1000.0 * $m9_width) / 1000.0}] \
+    -offset [expr {fmod($offset - $core_x0, $m9_pitch)}] -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -62,16 +65,46 @@ add_pdn_connect -grid core -layers {M7 M8}
 # Denser V8 arrays break the wide-metal rules of M8 and M9.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# SRAM grids: M5 straps across the macros' M4 supply pins, joined to the core's M6. The core straps stop
-# at half the row halo, so that the last rail beside a macro still has straps above it.
-lassign $::env(MACRO_STRAP) macro_width macro_pitch
-define_pdn_grid -name sram -voltage_domains CORE -macro -default -orient {R0 R180 MX MY} \
-    -halo [expr {$::env(MACRO_HALO) / 2.0}]
-add_pdn_stripe -grid sram -layer M5 -width $macro_width -pitch $macro_pitch -offset [expr {$macro_pitch / 2}]
-add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M6}
+# SRAM grids
+# An SRAM draws more current from its area than the logic around it, and a register file several
+# times more, so each gets M5, M6 and M7 straps of its own across its M4 supply pins, up to the core's
+# M8. The core straps stop at half the row halo, so that the last rail beside a macro still has straps
+# above it.
+proc sram_grid {name cells m5 m6 m7} {
+    define_pdn_grid -name $name -voltage_domains CORE -macro -cells $cells -orient {R0 R180 MX MY} \
+        -halo [expr {$::env(MACRO_HALO) / 2.0}]
+    foreach layer {M5 M6 M7} setting [list $m5 $m6 $m7] {
+        lassign $setting width pitch
+        add_pdn_stripe -grid $name -layer $layer -width $width -pitch $pitch -offset [expr {$pitch / 4}]
+    }
+    add_pdn_connect -grid $name -layers {M4 M5}
+    add_pdn_connect -grid $name -layers {M5 M6}
+    add_pdn_connect -grid $name -layers {M6 M7} -cut_pitch 0.078
+    add_pdn_connect -grid $name -layers {M7 M8}
+}
+sram_grid register_file fakeregfile_128x64 $::env(REGFILE_M5) $::env(REGFILE_M6) $::env(REGFILE_M7)
+sram_grid sram {fakeram7_256x256 fakeram_256x64} $::env(SRAM_M5) $::env(SRAM_M6) $::env(SRAM_M7)
 
 pdngen
+
+# Every bump must land on a strap of its own net.
+dict for {net points} $bumps {
+    foreach point $points {
+        lassign $point layer x y
+        set found 0
+        foreach wire [[$block findNet $net] getSWires] {
+            foreach box [$wire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} continue
+                if {$x * $dbu > [$box xMin] && $x * $dbu < [$box xMax] && $y * $dbu > [$box yMin] && $y * $dbu < [$box yMax]} {
+                    set found 1
+                }
+            }
+        }
+        if {!$found} {
+            error "power grid: the $net bump at ($x, $y) has no $layer strap of its net"
+        }
+    }
+}
 
 foreach net {VDD VSS} {
     check_power_grid -net $net -floorplanning
