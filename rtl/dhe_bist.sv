@@ -325,11 +325,16 @@ module dhe_bist
     end
 
     // Issued operation
+    // The collars take their write data from the element alone, so that their data trees and the SRAM
+    // inputs stay still through the reads of an element. Writes of element 0, 2 and 4 write 0, and
+    // those of element 1 and 3 write 1, which issue_value gives too.
     logic [7:0] operation_address;
+    logic       write_value;
 
     always_ff @(posedge clk) begin
       operation_address <= address;
       operation_value[group] <= issue_value[group];
+      write_value <= element == 3'd1 || element == 3'd3;
     end
 
     // Compare and fail pipeline, stage k valid in cycle t + k of an operation issued at t
@@ -378,14 +383,14 @@ module dhe_bist
     // Shared wrapper inputs of the group
     if (group == 0) begin : g_ram
       assign bist_address = operation_address;
-      assign bist_data = operation_value[group];
+      assign bist_data = write_value;
 
       always_ff @(posedge clk) begin
         bist_expect <= expect_pipe[2];
       end
     end else begin : g_file
       assign bist_file_address = operation_address[6:0];
-      assign bist_file_data = operation_value[group];
+      assign bist_file_data = write_value;
 
       always_ff @(posedge clk) begin
         bist_file_expect <= expect_pipe[2];
