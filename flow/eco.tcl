@@ -28,7 +28,7 @@ proc report_state {title} {
 # Extraction
 # The estimates of global routing read faster edges than the routed wires give, so slew and hold are
 # repaired once more on the wires themselves.
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_routed
 report_state "Routed"
 
 # Cells as they stand, so that the nets of new, moved and resized cells can be found afterwards
@@ -42,6 +42,18 @@ remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# Nets held constant
+# Sign-off holds every net to the slew limit, also those that a mode's case analysis holds constant
+# (the test_mode and scan_en trees and the BIST select), which the repair passes over. Once hold is
+# repaired, the case analysis is lifted in every mode and the limits are met once more.
+set held [concat [get_ports {test_mode scan_en}] \
+    [get_pins -of_objects [get_cells u_bist.bist_select*] -filter "direction == output"]]
+foreach mode {func bist shift capture} {
+    set_mode $mode
+    unset_case_analysis $held
+}
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
 # Only new and resized cells may move, so that few routed nets are touched.
 set locked {}
@@ -90,8 +102,9 @@ check_placement
 drt::check_drc -output_file $::env(STAGE_DIR)/markers.rpt
 check_antennas -report_file $::env(STAGE_DIR)/antennas.rpt
 
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-report_state "Repaired"
+# Timing is reported by the final stage, which reads the constraints afresh.
+extract_routed
+report_check_types -max_slew -max_capacitance -violators
 
 write_def $::env(STAGE_DIR)/dhe.def
 write_db $::env(STAGE_DIR)/dhe.odb

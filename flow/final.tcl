@@ -21,7 +21,7 @@ foreach mode {func bist shift capture} {
     read_sdc -mode $mode constraints/$mode.sdc
 }
 define_mode_scenes {func bist shift capture}
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_routed
 
 set report [open $::env(STAGE_DIR)/timing.txt w]
 puts $report "Timing of $::env(STAGE_DIR)/dhe.odb on extracted parasitics, in ps"

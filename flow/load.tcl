@@ -20,3 +20,14 @@ foreach vt {R L SL} {
 foreach macro $::env(MACROS) {
     read_liberty $platform/lib/NLDM/$macro.lib
 }
+
+# Extraction of routed wires
+# The technology LEF gives no cut resistance, so the extraction would take every via as ideal and read
+# slews faster than they are. The kit's cut resistances (setRC.tcl states them for estimates only, in
+# kilohms) go into the database first.
+proc extract_routed {} {
+    foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
+}

@@ -15,7 +15,7 @@ foreach mode {func bist shift capture} {
 foreach mode {func bist shift capture} {
     define_scene ${mode}_$corner -mode $mode -liberty [set ::${corner}_views]
 }
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_routed
 write_timing_model -scene func_$corner -library_name dhe_$corner $views/dhe_$corner.lib
 
 # Views that do not depend on the corner
