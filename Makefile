@@ -229,8 +229,8 @@ $(FLOW)/final/dhe.gds: $(FLOW)/final/dhe.odb flow/gds.py
 
 # Picture of the routed design
 $(FLOW)/final/dhe.png: $(FLOW)/final/dhe.odb flow/image.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$(FLOW)/final/dhe.def IMAGE=$@ IMAGE_WIDTH=1000 IMAGE_DENSITY=0 \
-	    IMAGE_LAYERS="M2 M3 M4 M5 M6 M7 M8 M9" openroad -threads $(THREADS) -exit flow/image.tcl > $(FLOW)/final/image.log 2>&1 \
+	QT_QPA_PLATFORM=offscreen DEF=$(FLOW)/final/dhe.def IMAGE=$@ IMAGE_WIDTH=700 IMAGE_DENSITY=0 \
+	    IMAGE_LAYERS="M2 M3 M4 M5 M6 M7" openroad -threads $(THREADS) -exit flow/image.tcl > $(FLOW)/final/image.log 2>&1 \
 	    || { tail -5 $(FLOW)/final/image.log; exit 1; }
 	@test -s $@
 
@@ -261,12 +261,15 @@ signoff-checks: $(FLOW)/final/dhe.gds
 	python3 flow/check_floorplan.py --stitched $(FLOW)/final/dhe.def
 	$(MAKE) --no-print-directory checks CHECKS_DIR=$(FINAL_CHECKS) SHIFT_NETLIST=$(FLOW)/final/dhe.v \
 	    RESET_NETLIST=$(FLOW)/final/dhe.v
+	$(MAKE) --no-print-directory check-ir-drop check-ir-drop-fails
 
 signoff: layout views signoff-checks
 	signoff run signoff/dhe.toml -j 4
 
-# Gate-level checks of the stitched netlist; the include comes last, so that its first target is not the default
+# Gate-level checks of the stitched netlist, and the power and IR drop of the workload and of BIST on the
+# final netlist; the includes come last, so that their first target is not the default
 include tools/checks.mk
+include tools/bist_power.mk
 
 # Scan in CI: the chain targets on the stitched design, the shift and reset simulations, and their bad cases
 CI_STEPS += ci-scan

@@ -31,6 +31,8 @@ REGFILE_M6 = 0.544 2.0
 REGFILE_M7 = 0.544 2.7
 BUMP_PITCH = 50
 BUMP_OFFSET = 25
+# SRAM powers of the specification for IR drop, in mW, which stand in for the views' placeholder figures
+SRAM_IR_MW = fakeram7_256x256 4.0 fakeram_256x64 1.5 fakeregfile_128x64 1.5
 
 # Placement
 PLACE_DENSITY = 0.62
