@@ -96,10 +96,48 @@ detailed_route -output_drc $::env(STAGE_DIR)/violations.rpt -droute_end_iter $::
 if {[info exists ::env(LAYOUT_HOOKS)]} {
     after_detailed_route
 }
+
+# Markers
+# A marker that the clean-up leaves is routed away by taking up the wires of its nets and routing
+# them again, up to three times.
+for {set round 1} {1} {incr round} {
+    drt::check_drc -output_file $::env(STAGE_DIR)/markers.rpt
+    set marked {}
+    set report [open $::env(STAGE_DIR)/markers.rpt]
+    foreach name [regexp -all -inline {net:(\S+)} [read $report]] {
+        if {[string match net:* $name]} continue
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set marked $name $net
+        }
+    }
+    close $report
+    if {![dict size $marked]} break
+    if {$round > 3} {
+        error "ECO: markers left on [join [dict keys $marked] {, }]"
+    }
+    puts "ECO: round $round routes [dict size $marked] marked nets again: [join [dict keys $marked] {, }]"
+    global_route -start_incremental
+    foreach net [dict values $marked] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $::env(STAGE_DIR)/violations.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+}
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 drt::check_drc -output_file $::env(STAGE_DIR)/markers.rpt
+set report [open $::env(STAGE_DIR)/markers.rpt]
+set markers [regexp -all {violation type} [read $report]]
+close $report
+if {$markers} {
+    error "ECO: $markers markers after the fillers"
+}
 check_antennas -report_file $::env(STAGE_DIR)/antennas.rpt
 
 # Timing is reported by the final stage, which reads the constraints afresh.
