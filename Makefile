@@ -171,11 +171,13 @@ check-chains-fails:
 	@echo "check_floorplan.py fails tests/cases/chains_bad.def as it should"
 
 # Clock trees, the constraints behind them, setup and hold repair
-export CTS_WIRE_LAYER CTS_BUFFERS CTS_MAX_SKEW CTS_MAX_SLEW SRAM_CLOCK_BUFFER SETUP_MARGIN HOLD_MARGIN
+export CTS_WIRE_LAYER CTS_BUFFERS CTS_MAX_SKEW CTS_MAX_SLEW CTS_MAX_SINK_SLEW CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
+    SRAM_CLOCK_BUFFER SETUP_MARGIN HOLD_MARGIN
 
 $(FLOW)/7_cts/inputs: $(FLOW)/6_stitch/dhe.odb FORCE
 	$(call stamp,$< flow/cts.tcl flow/corners.tcl tools/layout_hooks.tcl $(SDC) $(FLOW_COMMON),$(FLOW_SETTINGS) \
-	    CTS_WIRE_LAYER CTS_BUFFERS CTS_MAX_SKEW CTS_MAX_SLEW SRAM_CLOCK_BUFFER SETUP_MARGIN HOLD_MARGIN)
+	    CTS_WIRE_LAYER CTS_BUFFERS CTS_MAX_SKEW CTS_MAX_SLEW CTS_MAX_SINK_SLEW CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
+	    SRAM_CLOCK_BUFFER SETUP_MARGIN HOLD_MARGIN)
 
 $(FLOW)/7_cts/dhe.odb: $(FLOW)/7_cts/inputs
 	$(call layout,flow/cts.tcl,INPUT_DB=$(FLOW)/6_stitch/dhe.odb SDC_FILE=constraints/func.sdc)

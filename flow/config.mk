@@ -49,7 +49,12 @@ CTS_WIRE_LAYER = M5
 CTS_BUFFERS = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 CTS_MAX_SKEW = 30
 CTS_MAX_SLEW = 60
-SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_R
+# Sign-off holds register clock pins to 60 ps at TT, and leaf wires routed on M2 and M3 slow the
+# edges that the tree builder estimates on M5, so the leaves are held to 60 ps at SS in small clusters.
+CTS_MAX_SINK_SLEW = 60
+CTS_CLUSTER_SIZE = 20
+CTS_CLUSTER_DIAMETER = 25
+SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
 SETUP_MARGIN = 20
 HOLD_MARGIN = 5
 SLEW_MARGIN = 20

@@ -39,7 +39,9 @@ foreach inst [$block getInsts] {
 puts "Clock trees: [llength $macro_clocks] SRAM clock pins held back"
 
 # Trees
-clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) \
+    -max_sink_slew $::env(CTS_MAX_SINK_SLEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
 
 # Each SRAM gets a buffer of its own beside its clock pins, fed from the net above the nearest leaf
 # buffer that drives flops of its clock ahead of any clock gate. The SRAM is then clocked about when
