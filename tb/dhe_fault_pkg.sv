@@ -17,13 +17,30 @@ package dhe_fault_pkg;
     return text.substr(text.len() - tail.len(), text.len() - 1) == tail;
   endfunction
 
+  // A netlist names the macro by one escaped identifier (\u_hist_ram0.u_macro, with a prefix of the
+  // simulator's own in a flattened copy), so backslashes and spaces are dropped before matching and
+  // an underscore may stand before the instance name as well as a dot.
+  function automatic string plain_name(string path);
+    string result;
+    result = "";
+    for (int index = 0; index < path.len(); index++) begin
+      if (path[index] != "\\" && path[index] != " ") begin
+        result = {result, path.substr(index, index)};
+      end
+    end
+    return result;
+  endfunction
+
   function automatic bit stuck_here(string path, int address);
+    string name;
     if (!stuck_enable || address != stuck_address) begin
       return 1'b0;
     end
-    return path == stuck_instance
-        || ends_with(path, {".", stuck_instance})
-        || ends_with(path, {".", stuck_instance, ".u_macro"});
+    name = plain_name(path);
+    return name == stuck_instance
+        || ends_with(name, {".", stuck_instance})
+        || ends_with(name, {".", stuck_instance, ".u_macro"})
+        || ends_with(name, {"_", stuck_instance, ".u_macro"});
   endfunction
 
 endpackage
