@@ -3,10 +3,14 @@
 include = "signoff/dhe.limits.toml"
 design = "design.json"
 
+# The layout's build folder; another can be judged with -D flow=FOLDER.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth/dhe.v"
-def = "build/flow/final/dhe.def"
-gds = "build/flow/final/dhe.gds"
+synth = "$flow/1_synth/dhe.v"
+def = "$flow/final/dhe.def"
+gds = "$flow/final/dhe.gds"
 
 # Power is taken over the workload's full-rate intake. Supplies enter at the bumps, one feed point at
 # each bump's centre on its M9 strap (flow/power_grid.tcl).
