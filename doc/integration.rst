@@ -47,3 +47,31 @@ Power
 The static IR-drop limit of the specification is shared between the block and the accelerator,
 because their drops add. The block's own grid is fed from bumps on a 50 um pitch, VDD and VSS
 alternating, the first VDD bump 25 um from the lower-left corner.
+M9 carries 2.0 um straps in VDD and VSS pairs every 6.67 um, with one strap of the right net centred
+under every bump, and M8 carries 2.0 um straps in pairs every 6 um. The accelerator's bumps must land
+on those straps.
+
+Hand-off views
+==============
+
+``make views`` writes the views into ``build/views/`` from the final database:
+
+=====================  =============================================================================
+File                   Contents
+=====================  =============================================================================
+``dhe.gds``            layout, with the SRAMs as empty cells of their names
+``dhe.lef``            abstract: outline, signal pins on M4 and M5, supply pins on the M9 straps, every
+                       layer in use blocked over the die
+``dhe_slow.lib``       timing model at SS (0.63 V, 100 C), functional mode
+``dhe_fast.lib``       timing model at FF, functional mode
+``dhe.spef``           parasitics of the routed design (one set of RC rules serves both corners)
+``dhe.v``              netlist without taps, fillers and decaps
+``dhe_MODE.sdc``       constraints of each mode (func, bist, shift, capture) as the block reads them
+=====================  =============================================================================
+
+Each timing model is written in a session of its own, timed at its corner alone, because a model written
+with several corners loaded took the slow clock-to-output at the fast corner too, which hides hold
+misses at the accelerator's level. The models and SDC carry no input drivers, because a timing model
+counts the driver's delay into every arc and the accelerator brings its own. The SRAMs' views are
+typical-only, so the models' figures are estimates. Hold inside the block has a 5 ps margin for the
+accelerator's flat timing, which reads a few picoseconds worse than the block alone.

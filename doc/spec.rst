@@ -299,26 +299,25 @@ Floorplan and power grid
 ========================
 
 The core holds the cells and the SRAMs at 53% utilization over the core less the keep-out, twice as
-wide as it is high. With the measured area (*Runs*, r05) that gives 328.9 x 164.4 um, inside a die of
-333.7 x 169.0 um. The keep-out (25 x 25 um) sits on the horizontal midline, a third of the width in
+wide as it is high. The flow sizes it from the synthesized area with every flop counted as its scan
+twin, which gives 328.9 x 164.4 um inside a die of 333.2 x 168.8 um. Clock trees and repair add
+about 2.5 points, so the routed design fills 55.6%. The measured routed area (29,711 um2 of cells
+and SRAMs, run r08) gives 336.7 x 168.3 um at 53%, the outline proposed at RTL freeze. The keep-out (25 x 25 um) sits on the horizontal midline, a third of the width in
 from the west edge, and holds no cell and no wire below M8.
 
 SRAMs are placed flush with the core edge, R0 or MY only, their pin edges facing logic:
 
-===========================  ====================  ===========================================
-SRAM                         Place                 Reason
-===========================  ====================  ===========================================
-Token ring TB0 to TB3        south-west, north     none shares an x range with another or with
-                             west of the keep-out, the keep-out; TB0 and TB1 face one channel
-                             north and south east  of ingest logic
-                             of it, staggered
-Histograms                   north edge beside     pins face each other across the histogram
-                             the ingest            logic
-Workspaces                   back to back on the   under the sorter and the tree builder
-                             south edge below TB2
-Code tables                  north-east and        beside the packer, one a lane
-                             south-east corners
-===========================  ====================  ===========================================
+==================  ==========================================  ====================================
+SRAM                Place                                       Reason
+==================  ==========================================  ====================================
+Token ring          TB0 south-west, TB1 north west of the       none shares an x range with another
+                    keep-out, TB2 north and TB3 south east of   or with the keep-out; TB0 and TB1
+                    it                                          face one channel of ingest logic
+Histograms          north edge beside the ingest                pins face each other across the
+                                                                histogram logic
+Workspaces          back to back on the south edge below TB2    under the sorter and tree builder
+Code tables         north-east and south-east corners           beside the packer, one a lane
+==================  ==========================================  ====================================
 
 Tokens enter on the west edge, the coded stream leaves on the east edge, and every other port is on
 the south edge. Signals use M2 to M7. M8 and M9 carry only the supply.
@@ -331,14 +330,16 @@ height, and one strap pair of width w at pitch p drops about 1.1 mV x p/w over t
 therefore as dense as its rules allow (2.0 um straps, the widest, at 1.0 um spacing, a VDD and VSS
 pair every 6 um), and M9 has 2.0 um straps in pairs every 6.67 um, an odd number of straps between
 two bump columns so that one strap of the right net is centred under every bump. Below them the
-core has M1 and M2 rails, M5 and M6 straps every 10.8 um and M7 every 21.6 um.
+core has M1 and M2 rails, M5 straps every 10.8 um, 0.544 um M6 straps every 5.4 um and M7 every
+10.8 um, dense enough that a narrow channel between SRAMs still has straps over its rails.
 
 An SRAM draws several times the current density of the logic, and a register file (about 6 mW in
 8.4 x 33.6 um at the sign-off load) far more, so each macro has its own M5, M6 and M7 straps over its
 M4 supply pins, joined to the core's M8: every 2.7 um on M5 and M6 and 5.4 um on M7 over the SRAMs,
 every 1.6, 2.0 and 2.7 um over the register files. The west and east edges lie next to VDD columns
 but 50 to 75 um from the nearest VSS column, so VSS drops most around the histogram and code-table
-register files there.
+register files there. At the specification's SRAM powers the worst drop is 1.80% for the workload and
+1.83% for BIST on all SRAMs (run r07), against 2.4%.
 
 Clocks, resets and modes
 ========================

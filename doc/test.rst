@@ -54,6 +54,13 @@ A BIST run tests the ten SRAMs with March C- at the encoder clock. It is started
 All sixteen instances of the accelerator can run BIST together through the daisy-chained TAP: each
 instance adds one bit in BYPASS, one in BIST_RUN and 104 in BIST_STATUS.
 
+BIST on all ten SRAMs is the heavier of the two loads that the IR-drop limit names, in some layouts,
+so its drop is computed and not taken from the workload's. ``make check-ir-drop`` simulates the final
+netlist through the workload and through a BIST run, dumps the activity over the workload's
+full-rate intake and over the cycles in which every SRAM is accessed, and solves the static drop of
+each load at SS from the bumps, with the SRAM powers that the specification assumes (4 mW per
+256x256, 1.5 mW per other SRAM). ``make check-bist-power`` compares the two loads' power.
+
 TAP
 ===
 

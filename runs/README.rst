@@ -79,3 +79,43 @@ path is an estimate. Placement runs use placement parasitics and ideal clocks.
      - 0 (router's check)
      - as r03
      - `r04_routed_first_signoff.rst <r04_routed_first_signoff.rst>`_
+   * - r05
+     - ``9dcf91e``
+     - GDS, whole sign-off
+     - +58 / +58 (flow, extracted)
+     - 0 / 0
+     - +7.2 ps at FF (flow); sign-off passes
+     - 0
+     - 0 (router); sign-off routing passes
+     - 106,798 besides taps and fillers
+     - `r05_grid_eco_signoff.rst <r05_grid_eco_signoff.rst>`_
+   * - r06
+     - ``e36e076``
+     - GDS, own checks
+     - +106 / +106 (flow, extracted)
+     - 0 / 0
+     - +5.6 ps at FF (flow)
+     - 0
+     - 0 (router)
+     - 90,284 synthesized, 104,791 routed
+     - `r06_bist_power.rst <r06_bist_power.rst>`_
+   * - r07
+     - ``40a3e96``
+     - GDS, own checks
+     - +77 / +77 (flow, extracted)
+     - 0 / 0
+     - +6.5 ps at FF (flow)
+     - 0
+     - 0 (router)
+     - 103,860 besides taps and fillers
+     - `r07_core_straps.rst <r07_core_straps.rst>`_
+   * - r08
+     - ``227bde0``
+     - GDS, own checks, whole sign-off
+     - +117 / +116 (flow, extracted)
+     - 0 / 0
+     - +5.8 ps at FF (flow)
+     - 0
+     - 0 (router)
+     - 90,284 synthesized, 103,471 besides taps and fillers
+     - `r07_core_straps.rst <r07_core_straps.rst>`_

@@ -7,64 +7,78 @@ ASAP7 at 850 MHz, with ten SRAMs, full scan, March C- BIST on every SRAM and an 
 the accelerator places it sixteen times. The specification is [doc/spec.rst](doc/spec.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst).
 
-<img src="runs/dhe_placed.png" width="500" alt="Placed dhe: SRAMs, keep-out, M9 straps and placement density">
+<img src="runs/dhe_routed.png" width="600" alt="Routed dhe, signal layers M2 to M7">
 
-The picture shows the placed design of run r02: the four token SRAMs around the keep-out, the
-histogram and code-table register files at the west and east edges, the workspace SRAMs on the south
-edge, the M9 straps and the placement density.
+The picture shows the signal layers of the routed design of run r08: the four token SRAMs around the
+keep-out (the empty square), the histogram and code-table register files at the west and east edges
+and the workspace SRAMs on the south edge.
 
 ## Targets and results
 
-The design is **not signed off**. Figures come from the RTL of commit `f66fe87` and the flow of
-commit `42e6b3c`; each names its run in [runs/](runs/README.rst). Timing rests on the typical-only
-SRAM views, so slack figures are estimates.
+The design is **not signed off**. The last whole sign-off run (r05) judged the layout of commit
+`9dcf91e`. Runs r06 to r08 answered its misses, and their figures come from the flow and the
+project's own checks on the layout of commit `227bde0`; the whole sign-off run on r08 is recorded in
+[runs/](runs/README.rst) as far as it got. Timing and power rest on the typical-only SRAM views, so
+those figures are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, func and bist, 850 MHz | slack >= 0 | +96 ps at global route (+27 ps at placement); not detail-routed | r03 |
-| Setup in shift and capture at SS | slack >= 0 | +4,223 ps at global route | r03 |
-| Hold at SS and FF, all modes | slack >= 0 | +5.1 ps at FF at global route | r03 |
-| Token rate, sustained workload | 1.0 token/cycle | 1.0 | s02 |
-| Header latency | <= 2,048 cycles | 1,573 (worst workload block) | s02 |
-| Size | about 50,000 cells | 90,446 synthesized, 96,457 placed (sort width 6, the nearest setting) | r02 |
-| SRAMs | 10 | 10 | r02 |
-| Utilization, core less keep-out | 53% | 54.4% at placement | r02 |
-| Outline | 2:1 | 328.9 x 164.4 um core | r02 |
-| SLVT share | <= 32% of cells | 1.5% | r02 |
-| Scan | 24 chains within 2% | 24 chains of 866 or 867 flops, 8 lockup latches; shift simulation passes | r03 |
-| Routing | signals M1 to M7 | M2 to M7, 5 tracks of overflow at global route | r03 |
-| Static IR drop | <= 2.4% at SS | VDD 15.7%, VSS 21.3% (first sign-off run, unfinished) | r04 |
-| Coverage | 90% lines and branches | 99.5% lines, 99.0% branches | s01 |
-| Mutants | 85% of 30, 70% of 20 control | 48 of 50 caught | s02 |
-| Equivalence, placed netlist to RTL | proved | proved | r02 |
-| DRC, LVS | clean | LVS passes; 0 markers by the router's check; the kit's DRC deck not finished | r04 |
+| Setup at SS, func and bist, 850 MHz | slack >= 0 | +117 ps (flow, extracted); sign-off +47 ps on r05 | r08, r05 |
+| Hold at SS and FF, all modes | slack >= 0 | +5.8 ps at FF (flow); sign-off +7.3 ps on r05 | r08, r05 |
+| Clock slew at register pins | <= 60 ps at TT | 45.7 ps (flow, extracted); sign-off 81.4 ps on r05 | r08, r05 |
+| Slew, capacitance | Liberty limits | no violation (flow, constant nets included); sign-off 44 pins over on r05 | r08, r05 |
+| Token rate, sustained workload | 1.0 token/cycle | 1.0 | r05 |
+| Header latency | <= 2,048 cycles | 1,573 (worst workload block) | r05 |
+| Size | about 50,000 cells (limit 100,000) | 90,284 synthesized, 103,471 routed | r08 |
+| SRAMs | 10 | 10 | r08 |
+| Utilization, core less keep-out | 53% | 55.6% routed | r08 |
+| Outline | 2:1 | 328.9 x 164.4 um core; 336.7 x 168.3 um gives 53% | r08 |
+| SLVT share | <= 32% of cells | 2.3% | r08 |
+| Scan | 24 chains within 2% | 24 chains of 866 or 867 flops, 8 lockup latches; shift simulation of the final netlist passes | r08 |
+| Routing | signals M1 to M7 | M2 to M7, no overflow, no marker; sign-off routing passes on r05 | r08, r05 |
+| Static IR drop, workload | <= 2.4% at SS | 1.65% VDD, 1.80% VSS at the specification's SRAM powers (own check); sign-off 2.70% and 4.04% on r05 at its heavier SRAM load | r07, r05 |
+| Static IR drop, BIST on all SRAMs | <= 2.4% at SS | 1.68% VDD, 1.83% VSS (own check); BIST draws 43.8 mW against the workload's 49.6 mW | r07 |
+| Clock-domain crossings | every one named | 16 of 16 items | r05 |
+| Coverage | 90% lines and branches | 99.5% lines, 99.0% branches | r05 |
+| Mutants | 85% of 30, 70% of 20 control | 29 of 30 and 19 of 20 caught | r05 |
+| Equivalence, final netlist to RTL | proved | proved (75 of 64,470 points on random cycles) | r05 |
+| DRC, LVS | clean | both pass on r05 (DRC on 116 of 578 windows) | r05 |
+
+## RTL freeze
+
+The RTL is frozen at commit `13818cd`. The runs of this layout called for one RTL change, the BIST
+write value (r06: BIST drew 53.2 mW against the workload's 49.9 mW), and call for no other. The
+measured area of r08 is 16,011 um2 of standard cells (taps included, fillers and decaps not) and
+13,700 um2 of SRAMs, 29,711 um2 in all; at 53% over the core less the 625 um2 keep-out, twice as
+wide as high, that gives a core of 336.7 x 168.3 um, and a die of 341.0 x 172.6 um with the present
+2.16 um margins. Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Status
 
 Closed:
-- Specification, interface, unit boundaries, integration notes and the review table in `doc/`.
-- Python reference model, bit-exact at the output and checked against zlib, with the test cases it
-  generates in `tests/cases/`.
-- The whole RTL at full size, with the sort width set from the first synthesis count.
-- The testbench: eleven runs that pass on the RTL, including every review case, and a
-  sixteen-instance TAP chain bench.
-- Constraints for the four modes; the flow through global placement on the designed floorplan, with
-  the floorplan and scan target check, the equivalence proof and the early sign-off run; scan
-  stitching with the chain check, the scan shift simulation and the four-state reset simulation. CI
-  runs all of these.
-- Clock trees, hold repair over the four modes at SS and FF, and global routing (run r03).
+- Specification, interface, unit boundaries, integration notes, test description and review table in
+  `doc/`; Python reference model with the cases it generates in `tests/cases/`.
+- The whole RTL at full size; the testbench of eleven runs on RTL and netlists, and a sixteen-instance
+  TAP chain bench.
+- Constraints for the four modes; the flow from synthesis to GDS: floorplan, scan flops, power grid,
+  placement, scan stitching, clock trees, repair, global and detailed routing, an ECO stage on the
+  extracted routed design, the final database, GDS and picture; hand-off views (`make views`).
+- The project's checks on the final design: floorplan and scan targets, scan shift and four-state
+  reset simulations of the final netlist, BIST power against the workload, and the IR drop of both
+  loads (`make signoff-checks`).
+- A whole sign-off run on the routed design (r05), with every miss answered in the flow or the bench.
 
-Open:
-- Sign-off of the routed design (run r04, unfinished): slack, LVS, equivalence and the bench pass;
-  IR drop (21.3%), 42 slow pins, 228 unnamed crossings and the unread reserved token bits fail, and
-  no pending list exists yet.
-- Size: the design is about twice the planned 50,000 cells. Most of the excess is flops in the header
-  builder (tree builder queues, length and code tables) and the sorter's merge queues.
-- Two surviving mutants that no port can show (run s02).
-- The BIST IR load against the workload's, and the static IR drop.
-- The clk tree spreads 155 ps over all registers at SS because the header's gated branch is not
-  balanced with the rest (run r03).
-- CI takes about an hour against an aim of 20 minutes, most of it in the mutant check and the early
+Open (the list of sign-off misses is [signoff/pending](signoff/pending)):
+- IR drop at sign-off's own load: its SRAM load adds the specification's SRAM powers to the SRAM
+  views' own clock-pin power, 58 mW of SRAM power where the specification assumes 25 mW. The limit
+  so misstates the specification; the project's check at the specification's load passes.
+- The r05 misses in clock slew, slew on constant nets and the gate-level BIST run are fixed in the
+  flow and the bench but not yet judged by a whole sign-off run.
+- Size: about twice the planned 50,000 cells, most of it flops in the header builder and the sorter's
+  merge queues. Utilization is 55.6% routed on an outline sized from the synthesized area; the
+  outline above gives 53%.
+- Two surviving mutants that no port can show (runs s02, r05).
+- CI takes about 50 minutes against an aim of 20, most of it in the mutant check and the early
   sign-off run.
 
 Flat timing across a hierarchy does not arise: `dhe` is implemented as one level.
@@ -90,11 +104,12 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make ci-flow` | synthesis, floorplan, scan flops, power grid and global placement in `build/flow/` |
+| `make layout` | the flow to the final database, GDS and picture in `build/flow/` |
+| `make views` | GDS, LEF, a timing model for SS and for FF, SPEF, netlist and SDC in `build/views/` |
+| `make signoff-checks` | the project's checks on the final design, the IR drop of both loads included |
+| `make signoff` | layout, views, the project's checks and the whole sign-off run |
+| `make check-bist-power` | BIST power against the workload's |
 | `make timing` | placed timing by mode and unit |
-| `make build/flow/8_grt/dhe.odb` | scan stitching, clock trees, repair and global routing |
-| `make build/flow/final/dhe.gds` | detailed routing, the final database and the GDS |
-| `make build/flow/dhe_placed.png` | the layout picture |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
 
 `build/` is a local folder (we keep it as a link to a cache); every result in it can be rebuilt from
@@ -104,13 +119,13 @@ the committed files.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, unit boundaries, integration notes, design review |
+| `doc/` | specification with floorplan and power grid, interface, unit boundaries, integration notes and hand-off views, test description, design review |
 | `rtl/` | SystemVerilog RTL, one module per file; `rtl/files.f` is the file list |
 | `tb/` | testbench, TAP chain bench, SRAM models and the fault-injection package |
 | `model/` | Python reference model and case generator |
-| `tests/cases/` | generated test cases and a bad placement for the floorplan check |
+| `tests/` | generated test cases, bad inputs of the checks, scan, reset and power benches |
 | `constraints/` | SDC of the four modes |
-| `flow/` | floorplan, scan, power grid and placement scripts, settings and checks |
+| `flow/` | layout scripts, settings and the project's checks |
 | `tools/` | tool-specific scripts and notes |
-| `signoff/` | sign-off configuration and the specification's limits |
+| `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `runs/` | table of runs and their records |
