@@ -338,8 +338,8 @@ An SRAM draws several times the current density of the logic, and a register fil
 M4 supply pins, joined to the core's M8: every 2.7 um on M5 and M6 and 5.4 um on M7 over the SRAMs,
 every 1.6, 2.0 and 2.7 um over the register files. The west and east edges lie next to VDD columns
 but 50 to 75 um from the nearest VSS column, so VSS drops most around the histogram and code-table
-register files there. At the specification's SRAM powers the worst drop is 1.80% for the workload and
-1.83% for BIST on all SRAMs (run r07), against 2.4%.
+register files there. At the specification's SRAM powers the worst drop is 2.04% for the workload and
+2.01% for BIST on all SRAMs (run r08), against 2.4%.
 
 Clocks, resets and modes
 ========================

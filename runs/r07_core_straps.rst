@@ -51,4 +51,11 @@ Clock pins over 60 ps at TT                    8,579          0
 clk spread over all registers at SS            146 ps (r06)   98.6 ps
 Setup at SS, func (extracted)                  +77.4 ps       +117.3 ps
 Hold at FF (extracted)                         +6.5 ps        +5.8 ps
+Workload power, views' SRAM power              49.6 mW        50.3 mW
+BIST power, views' SRAM power                  43.8 mW        44.3 mW
+IR drop VDD / VSS, workload                    1.65 / 1.80%   2.03 / 2.04%
+IR drop VDD / VSS, BIST                        1.68 / 1.83%   2.01 / 1.99%
 =============================================  =============  =============
+
+The smaller clusters added clock buffers, so the clock power and with it the drop rose again, with a
+third of the margin left. The IR figures are the project's check at the specification's SRAM powers.

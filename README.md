@@ -36,8 +36,8 @@ those figures are estimates.
 | SLVT share | <= 32% of cells | 2.3% | r08 |
 | Scan | 24 chains within 2% | 24 chains of 866 or 867 flops, 8 lockup latches; shift simulation of the final netlist passes | r08 |
 | Routing | signals M1 to M7 | M2 to M7, no overflow, no marker; sign-off routing passes on r05 | r08, r05 |
-| Static IR drop, workload | <= 2.4% at SS | 1.65% VDD, 1.80% VSS at the specification's SRAM powers (own check); sign-off 2.70% and 4.04% on r05 at its heavier SRAM load | r07, r05 |
-| Static IR drop, BIST on all SRAMs | <= 2.4% at SS | 1.68% VDD, 1.83% VSS (own check); BIST draws 43.8 mW against the workload's 49.6 mW | r07 |
+| Static IR drop, workload | <= 2.4% at SS | 2.03% VDD, 2.04% VSS at the specification's SRAM powers (own check); sign-off 2.70% and 4.04% on r05 at its heavier SRAM load | r08, r05 |
+| Static IR drop, BIST on all SRAMs | <= 2.4% at SS | 2.01% VDD, 1.99% VSS (own check); BIST draws 44.3 mW against the workload's 50.3 mW | r08 |
 | Clock-domain crossings | every one named | 16 of 16 items | r05 |
 | Coverage | 90% lines and branches | 99.5% lines, 99.0% branches | r05 |
 | Mutants | 85% of 30, 70% of 20 control | 29 of 30 and 19 of 20 caught | r05 |
