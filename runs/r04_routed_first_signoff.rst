@@ -9,7 +9,6 @@ check on the routed database reports no violation:
 .. code-block:: text
 
    Markers left after the clean-up: 0
-   [INFO DRT-9903] check_drc: 0 violations.
 
 The GDS (``build/flow/final/dhe.gds``) was merged from an earlier routing of the same flow:
 

@@ -61,7 +61,8 @@ marked nets and routes them again, up to three rounds, and fails if a marker is 
 
    Markers left after the clean-up: 1
    ECO: round 1 routes 1 marked nets again: _005309_
-   [INFO DRT-9903] check_drc: 0 violations.
+
+The router's own check then found no violation.
 
 Figures
 =======
