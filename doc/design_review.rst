@@ -109,7 +109,8 @@ that covers it. Where the cover is a run that has not yet been made, the README 
      - The IR limit taken at the typical corner. At SS (0.63 V, 100 C) the fixed 25 mW of the SRAMs
        weighs 1.235 times more and leakage rises, so 2.4% at TT is about 2.7% at SS.
      - The limits fix the power corner at SS, over the workload's steady full-rate window.
-     - Sign-off ``ir`` check, with the window named in ``signoff/dhe.toml``.
+     - Sign-off ``ir`` check, with the window named in ``signoff/dhe.toml``; ``make check-ir-drop``
+       solves the workload and BIST at SS with the specification's SRAM powers.
    * - R13
      - minor
      - The cell ceiling of 100,000 lets a netlist of 140,000 cells pass the size check against a
