@@ -111,7 +111,7 @@ path is an estimate. Placement runs use placement parasitics and ideal clocks.
      - `r07_core_straps.rst <r07_core_straps.rst>`_
    * - r08
      - ``227bde0``
-     - GDS, own checks, whole sign-off
+     - GDS, own checks, whole sign-off (rtl proof unfinished)
      - +117 / +116 (flow, extracted)
      - 0 / 0
      - +5.8 ps at FF (flow)

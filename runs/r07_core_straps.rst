@@ -59,3 +59,53 @@ IR drop VDD / VSS, BIST                        1.68 / 1.83%   2.01 / 1.99%
 
 The smaller clusters added clock buffers, so the clock power and with it the drop rose again, with a
 third of the margin left. The IR figures are the project's check at the specification's SRAM powers.
+
+Whole sign-off run on r08
+=========================
+
+``signoff run signoff/dhe.toml -j 4 --record -D flow=build/flow_r06`` on the r08 layout. The
+``rtl`` proof had not ended when the work stopped at 2 h 20 min, so the run wrote no
+``runs/signoff.csv``; ``rtl`` passed 7 of 7 on r05, whose RTL differs only in the BIST write value.
+
+===========  ========  =============================================================================
+Check        Verdict   Figures and failing items
+===========  ========  =============================================================================
+lock         PASS
+design       PASS      14 of 14
+size         PASS      2 of 2
+placement    PASS      4 of 4
+structure    PASS      7 of 7
+grid         PASS      7 of 7
+lvs          PASS      7 of 7
+equiv        PASS      6 of 6
+crossings    PASS      16 of 16
+macros       PASS      15 of 15
+coverage     PASS      3 of 3
+bench        PASS      16 of 16
+power        PASS      5 of 5
+parasitics   PASS      3 of 3
+electrical   PASS      25 of 25 (44 pins over on r05)
+slack        PASS      78 of 78
+corners      PASS      17 of 17
+gatesim      PASS      22 of 22 (the bist run failed on both netlists on r05)
+routing      PASS      5 of 5
+exceptions   PASS      3 of 3
+constrained  PASS      33 of 33
+clocks       PASS      44 of 44 (81.4 ps at TT on r05)
+sdc          PASS      40 of 40
+drc          PASS      3 of 3
+mutants      PASS      2 of 2
+ir           FAIL      VDD 2.87%, VSS 4.04% (at most 2.4%), both at the histogram SRAM clock buffer
+                       between the two register files at the top edge
+===========  ========  =============================================================================
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed, 3649 s
+           fail drop/VDD: 2.8697 % (at most 2.4), 18.1 mV at u_hist_ram1_u_macro_clock_buffer (28.782, 164.97)
+           fail drop/VSS: 4.039 % (at most 2.4), 25.4 mV at u_hist_ram1_u_macro_clock_buffer (28.782, 164.7)
+
+The IR check loads the SRAMs with their views' clock-pin power plus ``power.macro_mw``, 58 mW of SRAM
+power where the specification assumes 25 mW, so the limit misstates the specification; the
+project's check at the specification's SRAM powers reads 2.04% at most on r08. The worst spot moved
+to the BUFx12f that now clocks a histogram register file, in the narrow channel at the top edge.

@@ -15,34 +15,36 @@ and the workspace SRAMs on the south edge.
 
 ## Targets and results
 
-The design is **not signed off**. The last whole sign-off run (r05) judged the layout of commit
-`9dcf91e`. Runs r06 to r08 answered its misses, and their figures come from the flow and the
-project's own checks on the layout of commit `227bde0`; the whole sign-off run on r08 is recorded in
-[runs/](runs/README.rst) as far as it got. Timing and power rest on the typical-only SRAM views, so
-those figures are estimates.
+The design is **not signed off**. The whole sign-off run r08 judged the layout of commit `227bde0`
+(the RTL of `13818cd`); it failed only the IR drop, whose limit misstates the specification (below),
+and its rtl proof had not ended at the stop (it passed on r05, before the BIST change). Figures without a
+sign-off run come from the flow and the project's own checks on the same layout, and each names its
+run in [runs/](runs/README.rst). Timing and power rest on the typical-only SRAM views, so those
+figures are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, func and bist, 850 MHz | slack >= 0 | +117 ps (flow, extracted); sign-off +47 ps on r05 | r08, r05 |
-| Hold at SS and FF, all modes | slack >= 0 | +5.8 ps at FF (flow); sign-off +7.3 ps on r05 | r08, r05 |
-| Clock slew at register pins | <= 60 ps at TT | 45.7 ps (flow, extracted); sign-off 81.4 ps on r05 | r08, r05 |
-| Slew, capacitance | Liberty limits | no violation (flow, constant nets included); sign-off 44 pins over on r05 | r08, r05 |
-| Token rate, sustained workload | 1.0 token/cycle | 1.0 | r05 |
-| Header latency | <= 2,048 cycles | 1,573 (worst workload block) | r05 |
+| Setup at SS, func and bist, 850 MHz | slack >= 0 | sign-off passes (78 of 78 items); +117 ps by the flow | r08 |
+| Hold at SS and FF, all modes | slack >= 0 | sign-off passes; +5.8 ps at FF by the flow | r08 |
+| Clock slew at register pins | <= 60 ps at TT | sign-off passes (44 of 44); 45.7 ps by the flow | r08 |
+| Slew, capacitance | Liberty limits | sign-off passes (25 of 25) | r08 |
+| Token rate, sustained workload | 1.0 token/cycle | 1.0 | r08 |
+| Header latency | <= 2,048 cycles | 1,573 (worst workload block) | r08 |
+| Gate-level bench, BIST read through the TAP included | every run passes | 22 of 22 items on both netlists | r08 |
 | Size | about 50,000 cells (limit 100,000) | 90,284 synthesized, 103,471 routed | r08 |
 | SRAMs | 10 | 10 | r08 |
 | Utilization, core less keep-out | 53% | 55.6% routed | r08 |
 | Outline | 2:1 | 328.9 x 164.4 um core; 336.7 x 168.3 um gives 53% | r08 |
 | SLVT share | <= 32% of cells | 2.3% | r08 |
 | Scan | 24 chains within 2% | 24 chains of 866 or 867 flops, 8 lockup latches; shift simulation of the final netlist passes | r08 |
-| Routing | signals M1 to M7 | M2 to M7, no overflow, no marker; sign-off routing passes on r05 | r08, r05 |
-| Static IR drop, workload | <= 2.4% at SS | 2.03% VDD, 2.04% VSS at the specification's SRAM powers (own check); sign-off 2.70% and 4.04% on r05 at its heavier SRAM load | r08, r05 |
+| Routing | signals M1 to M7 | M2 to M7, no overflow, no marker; sign-off routing passes | r08 |
+| Static IR drop, workload | <= 2.4% at SS | 2.03% VDD, 2.04% VSS at the specification's SRAM powers (own check); sign-off 2.87% and 4.04% at its heavier SRAM load | r08 |
 | Static IR drop, BIST on all SRAMs | <= 2.4% at SS | 2.01% VDD, 1.99% VSS (own check); BIST draws 44.3 mW against the workload's 50.3 mW | r08 |
-| Clock-domain crossings | every one named | 16 of 16 items | r05 |
+| Clock-domain crossings | every one named | 16 of 16 items | r08 |
 | Coverage | 90% lines and branches | 99.5% lines, 99.0% branches | r05 |
 | Mutants | 85% of 30, 70% of 20 control | 29 of 30 and 19 of 20 caught | r05 |
-| Equivalence, final netlist to RTL | proved | proved (75 of 64,470 points on random cycles) | r05 |
-| DRC, LVS | clean | both pass on r05 (DRC on 116 of 578 windows) | r05 |
+| Equivalence, final netlist to RTL | proved | proved (6 of 6 items) | r08 |
+| DRC, LVS | clean | both pass (DRC on the windows that the check draws) | r08 |
 
 ## RTL freeze
 
@@ -66,14 +68,14 @@ Closed:
 - The project's checks on the final design: floorplan and scan targets, scan shift and four-state
   reset simulations of the final netlist, BIST power against the workload, and the IR drop of both
   loads (`make signoff-checks`).
-- A whole sign-off run on the routed design (r05), with every miss answered in the flow or the bench.
+- Whole sign-off runs on the routed design: r05 with five misses, each answered in the flow or the
+  bench, and r08, which misses only the IR drop at sign-off's load.
 
 Open (the list of sign-off misses is [signoff/pending](signoff/pending)):
 - IR drop at sign-off's own load: its SRAM load adds the specification's SRAM powers to the SRAM
   views' own clock-pin power, 58 mW of SRAM power where the specification assumes 25 mW. The limit
-  so misstates the specification; the project's check at the specification's load passes.
-- The r05 misses in clock slew, slew on constant nets and the gate-level BIST run are fixed in the
-  flow and the bench but not yet judged by a whole sign-off run.
+  so misstates the specification; the project's check at the specification's load passes with about
+  0.35 points to spare.
 - Size: about twice the planned 50,000 cells, most of it flops in the header builder and the sorter's
   merge queues. Utilization is 55.6% routed on an outline sized from the synthesized area; the
   outline above gives 53%.
