@@ -45,8 +45,9 @@ Power
 =====
 
 The static IR-drop limit of the specification is shared between the block and the accelerator,
-because their drops add. The block's own grid is fed from bumps on a 50 um pitch, VDD and VSS
-alternating, the first VDD bump 25 um from the lower-left corner.
+because their drops add. The block's own grid is fed from bumps on a 50 um pitch, VDD and VSS in
+alternate columns, the first VDD bump 21.6 um in from the west edge and 10.8 um up from the south
+edge. The pattern is symmetric, so an instance mirrored about either axis meets the same bumps.
 M9 carries 2.0 um straps in VDD and VSS pairs every 6.67 um, with one strap of the right net centred
 under every bump, and M8 carries 2.0 um straps in pairs every 6 um. The accelerator's bumps must land
 on those straps.

@@ -6,8 +6,8 @@ Flumendosa-DHE is the dynamic Huffman block encoder of the Deflate engine. It ta
 length/distance tokens of the LZ77 match stage at one token per cycle, counts their symbols, builds
 the literal/length, distance and code-length Huffman codes of each block, and sends each block as an
 RFC 1951 dynamic block (BTYPE 10) on a 64-bit AXI4-Stream. The block is one hard macro, `dhe`, in
-ASAP7 at 850 MHz, placed sixteen times in the accelerator. It holds about 50,000 standard cells and
-ten SRAMs, full scan, March C- BIST on every SRAM and an IEEE 1149.1 TAP.
+ASAP7 at 850 MHz, placed sixteen times in the accelerator. It holds about 90,000 standard cells after
+synthesis and ten SRAMs, with full scan, March C- BIST on every SRAM and an IEEE 1149.1 TAP.
 
 This document is the specification: the function, the performance that the ports show, and the
 architecture that delivers it. Ports, registers, the TAP and BIST are specified in
@@ -298,12 +298,20 @@ cycles at every ``SORT_WIDTH`` from 6 to 12.
 Floorplan and power grid
 ========================
 
-The core holds the cells and the SRAMs at 53% utilization over the core less the keep-out, twice as
-wide as it is high. The flow sizes it from the synthesized area with every flop counted as its scan
-twin, which gives 328.9 x 164.4 um inside a die of 333.2 x 168.8 um. Clock trees and repair add
-about 2.5 points, so the routed design fills 55.6%. The measured routed area (29,711 um2 of cells
-and SRAMs, run r08) gives 336.7 x 168.3 um at 53%, the outline proposed at RTL freeze. The keep-out (25 x 25 um) sits on the horizontal midline, a third of the width in
-from the west edge, and holds no cell and no wire below M8.
+The plan estimated about 50,000 cells. The RTL synthesizes to 90,446 cells at the narrowest sort width
+the specification accepts (``SORT_WIDTH`` = 6, run r02), against 99,887 at the planned width of 8,
+because about 20,800 flops hold the histograms, the sort and merge stages, the header and the packer,
+and every one of them becomes a scan flop. The planned size was corrected to the measured one; nothing
+was padded or cut to reach a count. The frozen RTL gives 90,284 cells, and clock trees, hold and port
+buffers bring the routed design to 104,883 besides taps and fillers (run r09).
+
+The outline was fixed at RTL freeze from the routed area of run r08: 29,711 um2 of cells, taps and
+SRAMs. At 53% of the core less the 625 um2 keep-out that needs a core of 56,683 um2, 338.9 x 167.3 um at
+2:1. With 2.16 um from the core to the die edge on every side, the die is 343.2 x 171.6 um
+(58,893 um2), and this is the block's size in the accelerator. The core takes the whole rows and sites
+that fit, 338.85 x 167.13 um, and the routed design of run r09 fills 53.3% of it less the keep-out.
+The keep-out (25 x 25 um) is centred on the die's horizontal midline, a third of the die's width in
+from the west edge, at (114.4, 85.8) um, and holds no cell and no wire below M8.
 
 SRAMs are placed flush with the core edge, R0 or MY only, their pin edges facing logic:
 
@@ -322,24 +330,34 @@ Code tables         north-east and south-east corners           beside the packe
 Tokens enter on the west edge, the coded stream leaves on the east edge, and every other port is on
 the south edge. Signals use M2 to M7. M8 and M9 carry only the supply.
 
-**Power grid.** The supply enters at bumps on a 50 um grid, VDD and VSS in alternate columns, the
-first VDD bump 25 um from the lower-left corner. Each net therefore has a bump column every 100 um,
-and the current of the cells between two columns of one net travels up to 50 um sideways, which only
-M8 can carry. At about 1.4 W/mm2 and 0.63 V, a 100 um wide band draws 0.22 mA for each um of
-height, and one strap pair of width w at pitch p drops about 1.1 mV x p/w over those 50 um. M8 is
-therefore as dense as its rules allow (2.0 um straps, the widest, at 1.0 um spacing, a VDD and VSS
-pair every 6 um), and M9 has 2.0 um straps in pairs every 6.67 um, an odd number of straps between
-two bump columns so that one strap of the right net is centred under every bump. Below them the
-core has M1 and M2 rails, M5 straps every 10.8 um, 0.544 um M6 straps every 5.4 um and M7 every
-10.8 um, dense enough that a narrow channel between SRAMs still has straps over its rails.
+**Power grid.** The supply enters at bumps on a 50 um grid, VDD and VSS in alternate columns. The
+grid is centred on the die, the first VDD bump 21.6 um in from the west edge and 10.8 um up, so that
+four rows and seven columns fall on the block (16 VDD and 12 VSS bumps) and a mirrored instance meets
+the same pattern. Each net has a bump column every 100 um, and the current of the cells between two
+columns of one net travels up to 50 um sideways, which only M8 can carry. At about 1.1 W/mm2 (the
+workload's 50.3 mW, times the specification's 1.25, over 0.059 mm2) and 0.63 V, a 100 um wide band
+draws 0.17 mA for each um of height, and one strap pair of width w at pitch p drops about
+0.85 mV x p/w over those 50 um. M8 is therefore as dense as its rules allow
+(2.0 um straps, the widest, at 1.0 um spacing, a VDD and VSS pair every 6 um), and M9 has 2.0 um
+straps in pairs every 6.67 um, an odd number of straps between two bump columns so that one strap of
+the right net is centred under every bump. Below them the core has M1 and M2 rails, M5 straps every
+10.8 um, 0.544 um M6 straps every 5.4 um and M7 every 10.8 um.
 
-An SRAM draws several times the current density of the logic, and a register file (about 6 mW in
-8.4 x 33.6 um at the sign-off load) far more, so each macro has its own M5, M6 and M7 straps over its
-M4 supply pins, joined to the core's M8: every 2.7 um on M5 and M6 and 5.4 um on M7 over the SRAMs,
-every 1.6, 2.0 and 2.7 um over the register files. The west and east edges lie next to VDD columns
-but 50 to 75 um from the nearest VSS column, so VSS drops most around the histogram and code-table
-register files there. At the specification's SRAM powers the worst drop is 2.04% for the workload and
-2.01% for BIST on all SRAMs (run r08), against 2.4%.
+Every row, and so every stretch of rail between two macros or beside the keep-out, must pass under
+an M5 strap of each net, and the grid step stops the flow where one does not. The histogram channel
+is 16 um wide for that reason. With 12 um, the straps of one net fell inside the macros' halos, and
+the rails in the channel reached that net only along their own length, so the SRAM clock buffer there
+was the worst spot of the die (run r08). Each SRAM clock buffer is placed, within a few microns of
+its SRAM's clock pins, where its rails are closest to a strap of each net, and no two share a rail
+within 10 um.
+
+An SRAM draws several times the current density of the logic, and a register file far more, so each
+macro has its own M5, M6 and M7 straps over its M4 supply pins, joined to the core's M8: every 2.7 um
+on M5 and M6 and 5.4 um on M7 over the SRAMs, every 1.6, 2.0 and 2.7 um over the register files. The
+west and east edges lie next to VDD columns but about 70 um from the nearest VSS column, so VSS drops
+most around the histogram register files in the north-west corner. At the specification's SRAM powers
+the worst drop is 1.81% (VSS) for the workload and 1.79% for BIST on all SRAMs, and 0.86% and 0.88%
+on VDD (run r09), against 2.4%. These figures rest on the typical-only SRAM views and are estimates.
 
 Clocks, resets and modes
 ========================

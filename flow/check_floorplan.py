@@ -17,6 +17,8 @@ SRAMS = {
 }
 SIDES = {"s_axis_": "west", "m_axis_": "east"}
 SLVT_SHARE = 0.32
+ASPECT = 2.0
+ASPECT_TOLERANCE = 0.005
 UTILIZATION_BAND = 3.0
 CHAINS = 24
 CHAIN_BALANCE = 0.02
@@ -144,15 +146,27 @@ def main():
         print(f"{'PASS' if passed else 'FAIL'}  {name}: {text}")
 
     die = design["die"]
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+    judge("outline", abs(die_width / die_height / ASPECT - 1) <= ASPECT_TOLERANCE,
+          f"die {die_width:.3f} x {die_height:.3f} um, width over height {die_width / die_height:.4f} "
+          f"(target {ASPECT:g} within {100 * ASPECT_TOLERANCE:g}%)")
+    limits = open(arguments.limits).read()
+    goal = re.search(r'\[\[goal\]\]\s*figure\s*=\s*"die_area_um2"\s*min\s*=\s*([\d.]+)\s*max\s*=\s*([\d.]+)', limits)
+    area = die_width * die_height
+    judge("die area", goal is not None and float(goal.group(1)) <= area <= float(goal.group(2)),
+          f"{area:.1f} um2" + (f" (goal {goal.group(1)} to {goal.group(2)})" if goal else ", no die_area_um2 goal in the limits"))
+    # The core is the span of the rows, which the margin sets inside the die.
     margin = float(config["CORE_MARGIN"])
-    core = [die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin]
+    rows = design["rows"]
+    core = [min(row[0] for row in rows), min(row[1] for row in rows), max(row[2] for row in rows), max(row[3] for row in rows)]
     width, height = core[2] - core[0], core[3] - core[1]
-    judge("outline", abs(width / height - float(config["CORE_ASPECT"])) < 0.01,
-          f"core {width:.3f} x {height:.3f} um, width over height {width / height:.3f}")
+    inset = [core[0] - die[0], core[1] - die[1], die[2] - core[2], die[3] - core[3]]
+    judge("core", min(inset) >= margin - EPSILON and max(inset) < margin + 0.3,
+          f"core {width:.3f} x {height:.3f} um, {min(inset):.3f} to {max(inset):.3f} um inside the die")
 
     # Keep-out
     size = float(config["KEEPOUT_SIZE"])
-    centre = (core[0] + width / 3, core[1] + height / 2)
+    centre = (die[0] + die_width / 3, die[1] + die_height / 2)
     keepout = [centre[0] - size / 2, centre[1] - size / 2, centre[0] + size / 2, centre[1] + size / 2]
     placement = [box for kind, box in design["blockages"] if kind == "PLACEMENT"]
     found = [box for box in placement if abs(box[2] - box[0] - size) < EPSILON and abs(box[3] - box[1] - size) < EPSILON
@@ -232,7 +246,7 @@ def main():
     judge("pin sides", not wrong, f"{len(design['pins'])} pins" + (f"; wrong: {', '.join(wrong[:5])}" if wrong else ""))
 
     # Routing layers
-    limit = re.search(r'^top_layer\s*=\s*"(\S+)"', open(arguments.limits).read(), re.M)
+    limit = re.search(r'^top_layer\s*=\s*"(\S+)"', limits, re.M)
     judge("routing layers", limit is not None and limit.group(1) == top,
           f"signals up to {top}, the specification's top layer {limit.group(1) if limit else 'not found'}")
 

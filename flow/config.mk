@@ -5,14 +5,16 @@ MACROS = fakeram7_256x256 fakeram_256x64 fakeregfile_128x64
 THREADS = 8
 
 # Floorplan
-CORE_UTILIZATION = 53
-CORE_ASPECT = 2
-CORE_WIDTH =
+# The outline was fixed at RTL freeze. The frozen design's cells, taps and SRAMs take 29,711 um2 when
+# routed, which is 53% of a 338.9 x 167.3 um core less the keep-out; with 2.16 um to the die edge on
+# every side that gives a 2:1 die of 343.2 x 171.6 um.
+DIE_SIZE = 343.2 171.6
 CORE_MARGIN = 2.16
+CORE_UTILIZATION = 53
 KEEPOUT_SIZE = 25
 TOKEN_CHANNEL = 15
 TOKEN_STAGGER = 30
-HISTOGRAM_CHANNEL = 12
+HISTOGRAM_CHANNEL = 16
 MACRO_HALO = 2
 TAP_DISTANCE = 25
 
@@ -29,8 +31,10 @@ SRAM_M7 = 0.544 5.4
 REGFILE_M5 = 0.408 1.6
 REGFILE_M6 = 0.544 2.0
 REGFILE_M7 = 0.544 2.7
+# The bumps' grid is centred on the die, so that four rows and seven columns fall on it and a mirrored
+# instance meets the same pattern: the first bump is 21.6 um in from the west edge and 10.8 um up.
 BUMP_PITCH = 50
-BUMP_OFFSET = 25
+BUMP_OFFSET = 21.6 10.8
 # SRAM powers of the specification for IR drop, in mW, which stand in for the views' placeholder figures
 SRAM_IR_MW = fakeram7_256x256 4.0 fakeram_256x64 1.5 fakeregfile_128x64 1.5
 

@@ -92,6 +92,65 @@ foreach item $macro_clocks {
     dict lappend sram_clocks [list [$iterm getInst] $root] $iterm
 }
 set clock_buffer [$db findMaster $::env(SRAM_CLOCK_BUFFER)]
+
+# M5 straps of each net, as their centre x and y span
+set ::m5_straps {}
+foreach net {VDD VSS} {
+    dict set ::m5_straps $net {}
+    foreach wire [[$block findNet $net] getSWires] {
+        foreach strap [$wire getWires] {
+            if {![$strap isVia] && [[$strap getTechLayer] getName] eq "M5"} {
+                dict lappend ::m5_straps $net [list [expr {([$strap xMin] + [$strap xMax]) / 2}] [$strap yMin] [$strap yMax]]
+            }
+        }
+    }
+}
+
+# A buffer's current flows along its rails to the nearest strap of each net. Candidates lie 2 to 8 um
+# out from the macro's edge and up to four rows above or below the pins; the best has the shortest
+# rail to its farther strap, and no other SRAM clock buffer within 10 um on its row.
+proc strong_spot {edge_x outward pin_y width placed} {
+    set dbu [expr {[[[ord::get_db] getTech] getDbUnitsPerMicron]}]
+    set row_height [expr {round(0.27 * $dbu)}]
+    set step [expr {round(0.216 * $dbu)}]
+    set core [[ord::get_db_block] getCoreArea]
+    set base_y [expr {[$core yMin] + ($pin_y - [$core yMin]) / $row_height * $row_height}]
+    set best ""
+    set best_score 1e18
+    for {set row -4} {$row <= 4} {incr row} {
+        set y [expr {$base_y + $row * $row_height}]
+        if {$y < [$core yMin] || $y + $row_height > [$core yMax]} continue
+        for {set offset [expr {2 * $dbu}]} {$offset <= 8 * $dbu} {incr offset $step} {
+            set x [expr {$outward > 0 ? $edge_x + $offset : $edge_x - $offset - $width}]
+            set centre [expr {$x + $width / 2}]
+            set rail 0
+            foreach net {VDD VSS} {
+                set nearest 1e18
+                foreach strap [dict get $::m5_straps $net] {
+                    lassign $strap strap_x strap_y0 strap_y1
+                    if {$strap_y0 <= $y + $row_height && $strap_y1 >= $y} {
+                        set nearest [expr {min($nearest, abs($strap_x - $centre))}]
+                    }
+                }
+                set rail [expr {max($rail, $nearest)}]
+            }
+            set crowded 0
+            foreach other $placed {
+                lassign $other other_x other_y
+                if {$other_y == $y && abs($other_x - $x) < 10 * $dbu} {
+                    set crowded 1
+                }
+            }
+            set score [expr {$rail + 1e9 * $crowded + abs($row) * $step}]
+            if {$score < $best_score} {
+                set best [list [expr {int($x)}] [expr {int($y)}]]
+                set best_score $score
+            }
+        }
+    }
+    return $best
+}
+set placed_buffers {}
 dict for {key iterms} $sram_clocks {
     lassign $key inst root
     set pin_x 0
@@ -124,11 +183,15 @@ dict for {key iterms} $sram_clocks {
     foreach iterm $iterms {
         $iterm connect $net
     }
-    # The macro's pins lie on its edge, so the buffer goes just outside, beyond the halo.
+    # The macro's pins lie on its edge, so the buffer goes just outside, beyond the halo, on the spot
+    # nearby whose rails are closest to an M5 strap of each net.
     set box [$inst getBBox]
-    set edge_x [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - 4 * $dbu : [$box xMax] + 4 * $dbu}]
-    $buffer setLocation [expr {int($edge_x)}] [expr {int($pin_y)}]
+    set outward [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? -1 : 1}]
+    set edge_x [expr {$outward < 0 ? [$box xMin] : [$box xMax]}]
+    lassign [strong_spot $edge_x $outward $pin_y [$clock_buffer getWidth] $placed_buffers] x y
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    lappend placed_buffers [list $x $y]
     puts [format "Clock trees: %s on %s from %s, feed %.1f um away" [$inst getName] $name [$best getName] \
         [expr {$best_distance / $dbu}]]
 }

@@ -10,15 +10,15 @@ set site_width 0.054
 set row_height 0.27
 
 # Outline
-# The core takes cells and SRAMs at the target utilization, with every flop counted at the size of its scan
-# twin, and the keep-out on top.
+# The die is fixed; the core lies inside it by the margin, and takes as many whole rows and sites as fit.
+lassign $::env(DIE_SIZE) die_width die_height
+set margin $::env(CORE_MARGIN)
+set width [expr {floor(($die_width - 2 * $margin) / $site_width + 1e-6) * $site_width}]
+set height [expr {floor(($die_height - 2 * $margin) / $row_height + 1e-6) * $row_height}]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
-        set master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
-    }
     set area [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
@@ -27,21 +27,12 @@ foreach inst [$block getInsts] {
     }
 }
 set keepout $::env(KEEPOUT_SIZE)
-set aspect $::env(CORE_ASPECT)
-if {$::env(CORE_WIDTH) ne ""} {
-    set width $::env(CORE_WIDTH)
-} else {
-    set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION) + $keepout * $keepout}]
-    set width [expr {sqrt($core_area * $aspect)}]
-}
-set width [expr {round($width / $aspect / $row_height) * $row_height * $aspect}]
-set width [expr {round($width / $site_width) * $site_width}]
-set height [expr {round($width / $aspect / $row_height) * $row_height}]
-set margin $::env(CORE_MARGIN)
-puts [format "Outline: cells %.1f um2, SRAMs %.1f um2, core %.3f x %.3f um" $cell_area $macro_area $width $height]
+puts [format "Outline: die %.3f x %.3f um, core %.3f x %.3f um, cells %.1f um2, SRAMs %.1f um2, %.1f%% of the core less the keep-out" \
+    $die_width $die_height $width $height $cell_area $macro_area \
+    [expr {100 * ($cell_area + $macro_area) / ($width * $height - $keepout * $keepout)}]]
 
 initialize_floorplan -site asap7sc7p5t \
-    -die_area [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]] \
+    -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
 source $platform/openRoad/make_tracks.tcl
 
@@ -52,10 +43,10 @@ set core_x1 [expr {[$core xMax] / $dbu}]
 set core_y1 [expr {[$core yMax] / $dbu}]
 
 # Keep-out
-# The process and thermal monitor sits on the horizontal midline, a third of the width in from the west
-# edge, at the same spot in every engine.
-set keepout_x0 [expr {round(($core_x0 + ($core_x1 - $core_x0) / 3.0 - $keepout / 2.0) / $site_width) * $site_width}]
-set keepout_y0 [expr {$core_y0 + round((($core_y1 - $core_y0) / 2.0 - $keepout / 2.0) / $row_height) * $row_height}]
+# The process and thermal monitor sits on the die's horizontal midline, a third of the die's width in
+# from its west edge, at the same spot in every engine. Its edges follow the sites and rows.
+set keepout_x0 [expr {round(($die_width / 3.0 - $keepout / 2.0) / $site_width) * $site_width}]
+set keepout_y0 [expr {$core_y0 + round(($die_height / 2.0 - $keepout / 2.0 - $core_y0) / $row_height) * $row_height}]
 set keepout_x1 [expr {$keepout_x0 + $keepout}]
 set keepout_y1 [expr {$keepout_y0 + $keepout}]
 

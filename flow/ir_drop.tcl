@@ -35,7 +35,7 @@ if {$srams != 10} {
 
 # Feed points: a square of the M9 strap's width at the centre of each bump
 set pitch $::env(BUMP_PITCH)
-set offset $::env(BUMP_OFFSET)
+lassign $::env(BUMP_OFFSET) offset_x offset_y
 set size [lindex $::env(M9_STRAP) 0]
 set die [$block getDieArea]
 set report [open $::env(REPORT) w]
@@ -43,11 +43,11 @@ foreach net {VDD VSS} volts {0.63 0.0} {
     set_pdnsim_net_voltage -net $net -voltage $volts
     set sources [open $::env(STAGE_DIR)/$net.sources w]
     set bumps 0
-    for {set column 0} {$offset + $column * $pitch < [$die xMax] / $dbu} {incr column} {
+    for {set column 0} {$offset_x + $column * $pitch < [$die xMax] / $dbu} {incr column} {
         if {($column % 2 ? "VSS" : "VDD") ne $net} continue
-        for {set y $offset} {$y < [$die yMax] / $dbu} {set y [expr {$y + $pitch}]} {
+        for {set y $offset_y} {$y < [$die yMax] / $dbu} {set y [expr {$y + $pitch}]} {
             if {$bumps >= $::env(BUMP_LIMIT)} continue
-            puts $sources "[expr {$offset + $column * $pitch}], $y, $size, $volts"
+            puts $sources "[expr {$offset_x + $column * $pitch}], $y, $size, $volts"
             incr bumps
         }
     }

@@ -18,15 +18,15 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Bumps
-# Bumps stand on a 50 um grid from 25 um off the die's lower-left corner, VDD and VSS in alternate
-# columns, so that each column lands on one M9 strap of its own net.
+# Bumps stand on a 50 um grid, VDD and VSS in alternate columns, so that each column lands on one M9
+# strap of its own net. The grid's first bump sits at the offset from the die's lower-left corner.
 set pitch $::env(BUMP_PITCH)
-set offset $::env(BUMP_OFFSET)
+lassign $::env(BUMP_OFFSET) offset_x offset_y
 set bumps {}
-for {set column 0} {$offset + $column * $pitch < $die_x1} {incr column} {
+for {set column 0} {$offset_x + $column * $pitch < $die_x1} {incr column} {
     set net [expr {$column % 2 ? "VSS" : "VDD"}]
-    for {set y $offset} {$y < $die_y1} {set y [expr {$y + $pitch}]} {
-        dict lappend bumps $net [list M9 [expr {$offset + $column * $pitch}] $y]
+    for {set y $offset_y} {$y < $die_y1} {set y [expr {$y + $pitch}]} {
+        dict lappend bumps $net [list M9 [expr {$offset_x + $column * $pitch}] $y]
     }
 }
 set sources [open $::env(STAGE_DIR)/power_sources.toml w]
@@ -55,7 +55,7 @@ add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -spacing [
 lassign $::env(M9_STRAP) m9_width m9_count
 set m9_pitch [expr {round(2000.0 * $pitch / $m9_count) / 1000.0}]
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -spacing [expr {floor(500.0 * $m9_pitch - 1000.0 * $m9_width) / 1000.0}] \
-    -offset [expr {fmod($offset - $core_x0, $m9_pitch)}] -starts_with POWER
+    -offset [expr {fmod($offset_x - $core_x0, $m9_pitch)}] -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -104,6 +104,41 @@ dict for {net points} $bumps {
             error "power grid: the $net bump at ($x, $y) has no $layer strap of its net"
         }
     }
+}
+
+# Every row, and so every stretch of rail between macros and the keep-out, must pass under an M5 strap
+# of each net. A row in a narrow channel that missed one would feed its cells along the rail alone, and
+# a clock driver there drew its current over several microns of rail.
+set straps {}
+foreach net {VDD VSS} {
+    dict set straps $net {}
+    foreach wire [[$block findNet $net] getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+                dict lappend straps $net [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+}
+set bare {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach net {VDD VSS} {
+        set found 0
+        foreach strap [dict get $straps $net] {
+            lassign $strap x0 y0 x1 y1
+            if {$x0 >= [$box xMin] && $x1 <= [$box xMax] && $y0 <= [$box yMax] && $y1 >= [$box yMin]} {
+                set found 1
+                break
+            }
+        }
+        if {!$found} {
+            lappend bare "[$row getName] ($net)"
+        }
+    }
+}
+if {[llength $bare]} {
+    error "power grid: [llength $bare] rows pass under no M5 strap of a net: [lrange $bare 0 9]"
 }
 
 foreach net {VDD VSS} {

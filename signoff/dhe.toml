@@ -17,11 +17,13 @@ gds = "$flow/final/dhe.gds"
 [power]
 from_ns = "steady_from_ns"
 to_ns = "steady_to_ns"
-sources.VDD = [["M9", 25.0, 25.0], ["M9", 25.0, 75.0], ["M9", 25.0, 125.0], ["M9", 125.0, 25.0], ["M9", 125.0, 75.0],
-    ["M9", 125.0, 125.0], ["M9", 225.0, 25.0], ["M9", 225.0, 75.0], ["M9", 225.0, 125.0], ["M9", 325.0, 25.0],
-    ["M9", 325.0, 75.0], ["M9", 325.0, 125.0]]
-sources.VSS = [["M9", 75.0, 25.0], ["M9", 75.0, 75.0], ["M9", 75.0, 125.0], ["M9", 175.0, 25.0], ["M9", 175.0, 75.0],
-    ["M9", 175.0, 125.0], ["M9", 275.0, 25.0], ["M9", 275.0, 75.0], ["M9", 275.0, 125.0]]
+sources.VDD = [["M9", 21.6, 10.8], ["M9", 21.6, 60.8], ["M9", 21.6, 110.8], ["M9", 21.6, 160.8],
+    ["M9", 121.6, 10.8], ["M9", 121.6, 60.8], ["M9", 121.6, 110.8], ["M9", 121.6, 160.8], ["M9", 221.6, 10.8],
+    ["M9", 221.6, 60.8], ["M9", 221.6, 110.8], ["M9", 221.6, 160.8], ["M9", 321.6, 10.8], ["M9", 321.6, 60.8],
+    ["M9", 321.6, 110.8], ["M9", 321.6, 160.8]]
+sources.VSS = [["M9", 71.6, 10.8], ["M9", 71.6, 60.8], ["M9", 71.6, 110.8], ["M9", 71.6, 160.8],
+    ["M9", 171.6, 10.8], ["M9", 171.6, 60.8], ["M9", 171.6, 110.8], ["M9", 171.6, 160.8], ["M9", 271.6, 10.8],
+    ["M9", 271.6, 60.8], ["M9", 271.6, 110.8], ["M9", 271.6, 160.8]]
 
 # Modes
 
