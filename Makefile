@@ -264,6 +264,8 @@ signoff-checks: $(FLOW)/final/dhe.gds
 	$(MAKE) --no-print-directory checks CHECKS_DIR=$(FINAL_CHECKS) SHIFT_NETLIST=$(FLOW)/final/dhe.v \
 	    RESET_NETLIST=$(FLOW)/final/dhe.v
 	$(MAKE) --no-print-directory check-ir-drop check-ir-drop-fails
+	$(MAKE) --no-print-directory check-chain-description check-chain-description-fails check-tap-procedure \
+	    check-tap-procedure-fails tap-chain-gate
 
 signoff: layout views signoff-checks
 	signoff run signoff/dhe.toml -j 4
@@ -272,6 +274,7 @@ signoff: layout views signoff-checks
 # final netlist; the includes come last, so that their first target is not the default
 include tools/checks.mk
 include tools/bist_power.mk
+include tools/handoff.mk
 
 # Scan in CI: the chain targets on the stitched design, the shift and reset simulations, and their bad cases
 CI_STEPS += ci-scan
