@@ -238,23 +238,149 @@ $(FLOW)/final/dhe.png: $(FLOW)/final/dhe.odb flow/image.tcl
 
 layout: $(FLOW)/final/dhe.gds $(FLOW)/final/dhe.png
 
-# Hand-off views: GDS, abstract, a timing model for each corner, parasitics, netlist and constraints
+# Hand-off views: GDS, abstract, a timing model for each mode and corner, parasitics, netlists and
+# constraints, and the checks of the models and the abstract
 VIEWS = build/views
-$(VIEWS)/dhe_slow.lib: $(FLOW)/final/dhe.odb flow/views.tcl flow/corners.tcl $(SDC)
-	@mkdir -p $(@D)
-	INPUT_DB=$< CORNER=slow VIEWS_DIR=$(@D) $(LAYOUT) flow/views.tcl > $(@D)/slow.log 2>&1 || { tail -20 $(@D)/slow.log; exit 1; }
+VIEW_MODES = func bist shift capture
+VIEW_CORNERS = slow fast
+VIEW_THREADS = 4
+VIEW_CASES = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+VIEW_FILES = $(VIEW_CASES:%=$(VIEWS)/dhe_%.lib) $(VIEW_MODES:%=$(VIEWS)/dhe_%.sdc) \
+    $(addprefix $(VIEWS)/,dhe.gds dhe.lef dhe.spef dhe.v dhe_pg.v)
+# The views read the final layout as it stands, by a full path that no rule makes, so that they never
+# start the layout steps (make layout runs those) and can be taken from a finished layout elsewhere.
+VIEW_LAYOUT = $(abspath $(FLOW))/final
+VIEW_INPUTS = $(VIEW_LAYOUT)/dhe.odb flow/load.tcl flow/corners.tcl $(SDC)
+mode_of = $(firstword $(subst _, ,$(1)))
+corner_of = $(lastword $(subst _, ,$(1)))
 
-$(VIEWS)/dhe_fast.lib: $(FLOW)/final/dhe.odb flow/views.tcl flow/corners.tcl $(SDC)
-	@mkdir -p $(@D)
-	INPUT_DB=$< CORNER=fast VIEWS_DIR=$(@D) $(LAYOUT) flow/views.tcl > $(@D)/fast.log 2>&1 || { tail -20 $(@D)/fast.log; exit 1; }
+# A model may differ from the block by this much on any port, in ps. A driver sees the model's pin as one
+# capacitance where the block has wires, which costs a few ps, and 5 ps is the hold margin that the block
+# keeps for the accelerator's flat timing.
+MODEL_TOLERANCE = 5
 
-$(VIEWS)/dhe.gds: $(FLOW)/final/dhe.gds
+# One layout session: $(1) script, $(2) name of its log, $(3) settings. Its wall time goes beside the log.
+define view_session
+	@mkdir -p $(VIEWS)/logs $(@D)
+	@start=$$SECONDS; env THREADS=$(VIEW_THREADS) INPUT_DB=$(VIEW_LAYOUT)/dhe.odb VIEWS_DIR=$(VIEWS) $(3) $(LAYOUT) $(1) \
+	    > $(VIEWS)/logs/$(2).log 2>&1 || { tail -20 $(VIEWS)/logs/$(2).log; exit 1; }; \
+	    echo "$$((SECONDS - start))" > $(VIEWS)/logs/$(2).seconds
+endef
+define view_log_clean
+	@if grep -E $(LAYOUT_FAILURES) $(VIEWS)/logs/$(1).log; then echo "$(1): the log above shows a failure"; exit 1; fi
+endef
+
+# Timing models, and at the slow corner the mode's constraints as one file that sources nothing
+VIEW_MACHINE_PATHS = '(^|[^[:alnum:]_.$$])/(opt|work|var|tmp|home|root|usr)/|^\s*source\b'
+$(VIEWS)/dhe_%_slow.lib $(VIEWS)/dhe_%.sdc: $(VIEW_INPUTS) flow/views.tcl
+	$(call view_session,flow/views.tcl,$*_slow,MODE=$* CORNER=slow)
+	$(call view_log_clean,$*_slow)
+	@if grep -n -E $(VIEW_MACHINE_PATHS) $(VIEWS)/dhe_$*.sdc; then \
+	    echo "$(VIEWS)/dhe_$*.sdc names a path of this machine"; rm -f $(VIEWS)/dhe_$*.sdc; exit 1; fi
+
+$(VIEWS)/dhe_%_fast.lib: $(VIEW_INPUTS) flow/views.tcl
+	$(call view_session,flow/views.tcl,$*_fast,MODE=$* CORNER=fast)
+	$(call view_log_clean,$*_fast)
+
+# Abstract, parasitics and the netlists for simulation and for LVS
+$(VIEWS)/dhe.lef $(VIEWS)/dhe.spef $(VIEWS)/dhe.v $(VIEWS)/dhe_pg.v &: $(VIEW_LAYOUT)/dhe.odb flow/load.tcl flow/views_layout.tcl
+	$(call view_session,flow/views_layout.tcl,layout,)
+	$(call view_log_clean,layout)
+
+$(VIEWS)/dhe.gds: $(VIEW_LAYOUT)/dhe.gds $(VIEW_LAYOUT)/dhe.odb
 	@mkdir -p $(@D)
+	@test $< -nt $(VIEW_LAYOUT)/dhe.odb || { echo "$<: older than the final database, make layout first"; exit 1; }
 	cp $< $@
 
-views: $(VIEWS)/dhe_slow.lib $(VIEWS)/dhe_fast.lib $(VIEWS)/dhe.gds
-	@ls $(VIEWS)/dhe.gds $(VIEWS)/dhe.lef $(VIEWS)/dhe_slow.lib $(VIEWS)/dhe_fast.lib $(VIEWS)/dhe.spef $(VIEWS)/dhe.v \
-	    $(foreach mode,func bist shift capture,$(VIEWS)/dhe_$(mode).sdc)
+# The abstract and the netlists against the routed design
+$(VIEWS)/check/layout.txt: $(VIEWS)/dhe.lef $(VIEWS)/dhe.v $(VIEWS)/dhe_pg.v $(VIEW_LAYOUT)/dhe.def tests/views/check_views.py
+	@mkdir -p $(@D)
+	python3 tests/views/check_views.py $(VIEW_LAYOUT)/dhe.def $(VIEWS) > $@.new || { cat $@.new; rm $@.new; exit 1; }
+	@mv $@.new $@ && cat $@
+
+# Each model as the only instance of a top level, against the block's own timing of the same mode and
+# corner: both sessions list the worst setup and hold slack of every port, undriven and then driven.
+$(VIEWS)/check/block_%.undriven $(VIEWS)/check/block_%.driven: $(VIEW_INPUTS) tests/views/block.tcl tests/views/ports.tcl
+	$(call view_session,tests/views/block.tcl,block_$*,MODE=$(call mode_of,$*) CORNER=$(call corner_of,$*) \
+	    REPORT=$(VIEWS)/check/block_$*)
+	$(call view_log_clean,block_$*)
+
+$(VIEWS)/check/top.v: $(VIEWS)/dhe.v tests/views/top.py
+	@mkdir -p $(@D)
+	python3 tests/views/top.py $< $@
+
+# The top level names cells inside the block that it cannot find, so its log is not held to the
+# layout's failures; a port that it leaves untimed fails the comparison.
+VIEW_DRIVERS = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$(if $(findstring slow,$(1)),SS,FF)_nldm_220122.lib.gz
+$(VIEWS)/check/model_%.undriven $(VIEWS)/check/model_%.driven: $(VIEWS)/dhe_%.lib $(VIEWS)/check/top.v $(SDC) \
+    tests/views/model.tcl tests/views/ports.tcl
+	$(call view_session,tests/views/model.tcl,model_$*,MODE=$(call mode_of,$*) MODEL=$< TOP=$(VIEWS)/check/top.v \
+	    DRIVERS=$(call VIEW_DRIVERS,$*) REPORT=$(VIEWS)/check/model_$*)
+
+$(VIEWS)/check/%.txt: $(VIEWS)/check/block_%.undriven $(VIEWS)/check/block_%.driven $(VIEWS)/check/model_%.undriven \
+    $(VIEWS)/check/model_%.driven tests/views/compare.py
+	python3 tests/views/compare.py --tolerance $(MODEL_TOLERANCE) --name $* $(VIEWS)/check/block_$* \
+	    $(VIEWS)/check/model_$* > $@.new || { cat $@.new; rm $@.new; exit 1; }
+	@mv $@.new $@ && tail -1 $@
+
+VIEW_CHECKS = $(VIEW_CASES:%=$(VIEWS)/check/%.txt) $(VIEWS)/check/layout.txt
+.SECONDARY: $(foreach side,block model,$(foreach drive,undriven driven,$(VIEW_CASES:%=$(VIEWS)/check/$(side)_%.$(drive)))) \
+    $(VIEW_CASES:%=$(VIEWS)/dhe_%.lib) $(VIEWS)/check/top.v $(addprefix $(VIEWS)/check/spoiled/,dhe_func_slow.lib \
+    model_func_slow.undriven model_func_slow.driven dhe.lef)
+
+# Bad cases of the checks: the fast model against the slow block, the slow model with the arcs of
+# m_axis_tvalid made 10 ps slower, an abstract and netlists spoiled in five ways, and the shared
+# constraints, which source a file of this machine
+VIEW_SPOILED = $(VIEWS)/check/spoiled
+$(VIEW_SPOILED)/dhe_func_slow.lib: $(VIEWS)/dhe_func_slow.lib tests/views/spoil.py
+	@mkdir -p $(@D)
+	python3 tests/views/spoil.py arc $< m_axis_tvalid 10 $@
+
+$(VIEW_SPOILED)/model_func_slow.undriven $(VIEW_SPOILED)/model_func_slow.driven: $(VIEW_SPOILED)/dhe_func_slow.lib \
+    $(VIEWS)/check/top.v $(SDC) tests/views/model.tcl tests/views/ports.tcl
+	$(call view_session,tests/views/model.tcl,spoiled_func_slow,MODE=func MODEL=$< TOP=$(VIEWS)/check/top.v \
+	    DRIVERS=$(call VIEW_DRIVERS,slow) REPORT=$(VIEW_SPOILED)/model_func_slow)
+
+$(VIEW_SPOILED)/dhe.lef: $(VIEWS)/dhe.lef $(VIEWS)/dhe.v $(VIEWS)/dhe_pg.v tests/views/spoil.py
+	python3 tests/views/spoil.py layout $(VIEWS) $(@D)
+
+VIEW_FAULTS = pins|keep-out|obstructions|power netlist|simulation netlist
+views-check-fails: $(VIEWS)/check/block_func_slow.undriven $(VIEWS)/check/block_func_slow.driven \
+    $(VIEWS)/check/model_func_fast.undriven $(VIEWS)/check/model_func_fast.driven \
+    $(VIEW_SPOILED)/model_func_slow.undriven $(VIEW_SPOILED)/model_func_slow.driven $(VIEW_SPOILED)/dhe.lef \
+    $(VIEW_LAYOUT)/dhe.def tests/views/compare.py tests/views/check_views.py
+	@if python3 tests/views/compare.py --tolerance $(MODEL_TOLERANCE) --name "fast model, slow block" \
+	    $(VIEWS)/check/block_func_slow $(VIEWS)/check/model_func_fast > $(VIEW_SPOILED)/corners.txt; then \
+	    tail -1 $(VIEW_SPOILED)/corners.txt; echo "compare.py passed the fast model against the slow block"; exit 1; fi
+	@tail -1 $(VIEW_SPOILED)/corners.txt | sed 's/^/  bad case: /'
+	@if python3 tests/views/compare.py --tolerance $(MODEL_TOLERANCE) --name "slow model, m_axis_tvalid 10 ps slower" \
+	    $(VIEWS)/check/block_func_slow $(VIEW_SPOILED)/model_func_slow > $(VIEW_SPOILED)/arc.txt; then \
+	    tail -1 $(VIEW_SPOILED)/arc.txt; echo "compare.py passed a model with a slower arc"; exit 1; fi
+	@grep '^FAIL' $(VIEW_SPOILED)/arc.txt | sed 's/^/  bad case: /'
+	@test $$(grep -c '^FAIL  [a-z]* m_axis_tvalid ' $(VIEW_SPOILED)/arc.txt) -eq 4 \
+	    && test $$(grep -c '^FAIL' $(VIEW_SPOILED)/arc.txt) -eq 5 \
+	    || { echo "compare.py did not fail exactly the setup and hold of m_axis_tvalid"; exit 1; }
+	@if python3 tests/views/check_views.py $(VIEW_LAYOUT)/dhe.def $(VIEW_SPOILED) > $(VIEW_SPOILED)/layout.txt; then \
+	    cat $(VIEW_SPOILED)/layout.txt; echo "check_views.py passed a spoiled abstract and netlists"; exit 1; fi
+	@grep '^FAIL' $(VIEW_SPOILED)/layout.txt | sed 's/^/  bad case: /'
+	@test $$(grep -cE '^FAIL  ($(VIEW_FAULTS)):' $(VIEW_SPOILED)/layout.txt) -eq 5 \
+	    || { echo "check_views.py missed a fault of the spoiled views"; exit 1; }
+	@grep -n -E $(VIEW_MACHINE_PATHS) constraints/dhe.sdc | sed 's/^/  bad case: constraints\/dhe.sdc:/' \
+	    || { echo "the path check passed constraints/dhe.sdc"; exit 1; }
+	@echo "compare.py, check_views.py and the path check fail their bad cases as they should"
+
+.PHONY: view-files views-check-fails
+view-files: $(VIEW_FILES) $(VIEW_CHECKS)
+
+# Two layout sessions at a time whatever -j the caller gives, since each takes its own threads
+views:
+	$(MAKE) --no-print-directory -j2 view-files
+	$(MAKE) --no-print-directory views-check-fails handoff-descriptions
+	@echo "Sessions, wall time in s:"
+	@cd $(VIEWS)/logs && for file in *.seconds; do printf '  %-20s %5s\n' "$${file%.seconds}" "$$(cat $$file)"; done
+	@echo "Models against the block:"
+	@for case in $(VIEW_CASES); do tail -1 $(VIEWS)/check/$$case.txt | sed 's/^/  /'; done
+	@ls $(VIEW_FILES)
 
 # Sign-off: the layout to GDS, the hand-off views, the project's own checks on the final design, then
 # the whole sign-off run
@@ -267,7 +393,8 @@ signoff-checks: $(FLOW)/final/dhe.gds
 	$(MAKE) --no-print-directory check-chain-description check-chain-description-fails check-tap-procedure \
 	    check-tap-procedure-fails tap-chain-gate
 
-signoff: layout views signoff-checks
+signoff: layout signoff-checks
+	$(MAKE) --no-print-directory views
 	signoff run signoff/dhe.toml -j 4
 
 # Gate-level checks of the stitched netlist, and the power and IR drop of the workload and of BIST on the
