@@ -11,7 +11,7 @@ export PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 SHELL = bash
 .SHELLFLAGS = -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all ci ci-model ci-sources ci-flow ci-equivalence ci-early check-floorplan check-floorplan-fails check-chains \
+.PHONY: all ci ci-model ci-sources ci-flow ci-equivalence ci-early ci-scan check-floorplan check-floorplan-fails check-chains \
     check-chains-fails layout timing views signoff signoff-checks FORCE
 
 FLOW = build/flow
@@ -24,17 +24,61 @@ FLOW_SETTINGS = PLATFORM_DIR MACROS
 all: ci-flow
 
 # Continuous integration
-# Every step runs even after one has failed, and the last line counts them.
-CI_STEPS = ci-model ci-sources ci-flow ci-equivalence ci-early
+# The model and source checks run beside the flow, and the three steps on the placed design run beside
+# each other after it. Every step logs to build/ci and runs even after another has failed, but a step
+# after a failed flow is counted as failed without running.
+CI_STEPS = ci-model ci-sources ci-flow ci-equivalence ci-early ci-scan
+CI_AFTER_FLOW = ci-equivalence ci-early ci-scan
+CI_LOGS = build/ci
+
+# Sign-off jobs
+# The early run times four modes at three corners, one process each, and then audits the four modes.
+# At 12 jobs all of these run at once, and more jobs find nothing to do. The source checks take 4,
+# because most of their time goes to steps on one core and their mutants overlap those timing runs.
+SOURCES_JOBS = 4
+EARLY_JOBS = 12
 
 ci:
-	@passed=0; failed=0; \
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j $(words $(CI_STEPS)) $(CI_STEPS:%=$(CI_LOGS)/%.status); \
+	passed=0; failed=0; summary=; \
 	for step in $(CI_STEPS); do \
-	    echo "== $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED $$step"; fi; \
+	    status=1; seconds=0; \
+	    if [ -s $(CI_LOGS)/$$step.status ]; then read status seconds < $(CI_LOGS)/$$step.status; fi; \
+	    if [ "$$status" = 0 ]; then result=passed; passed=$$((passed + 1)); else result=FAILED; failed=$$((failed + 1)); fi; \
+	    line=$$(printf '%-16s %-7s %3d:%02d' $$step $$result $$((seconds / 60)) $$((seconds % 60))); \
+	    summary="$$summary$$line"$$'\n'; \
+	    echo; echo "== $$line   $(CI_LOGS)/$$step.log"; \
+	    cat $(CI_LOGS)/$$step.log 2>/dev/null || echo "no log"; \
 	done; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo; printf '%s' "$$summary"; \
+	printf 'wall time %d:%02d\n' $$((seconds / 60)) $$((seconds % 60)); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# One step, its log and its status
+# The step's make gets no share of the jobserver, so that its targets run one at a time as when it is
+# made alone. The steps after the flow take the placed database as it is (-o), because side by side
+# they would otherwise rewrite the flow's stamps at the same time.
+STEP_FLAGS = $(filter-out -j% --jobserver-auth=%,$(MAKEFLAGS))
+
+$(CI_AFTER_FLOW:%=$(CI_LOGS)/%.status): | $(CI_LOGS)/ci-flow.status
+
+$(CI_LOGS)/%.status:
+	@start=$$(date +%s); \
+	if [ -n "$|" ] && ! grep -q '^0 ' $|; then \
+	    echo "not run, because ci-flow failed" > $(CI_LOGS)/$*.log; status=1; \
+	else \
+	    echo "$* started"; \
+	    MAKEFLAGS='$(STEP_FLAGS)' $(MAKE) $(if $(filter $*,$(CI_AFTER_FLOW)),-o $(FLOW)/5_place/dhe.odb) $* \
+	        > $(CI_LOGS)/$*.log 2>&1; status=$$?; \
+	fi; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "$$status $$seconds" > $@; \
+	if [ $$status -eq 0 ]; then result=passed; else result=FAILED; fi; \
+	printf '%s %s after %d:%02d\n' $* $$result $$((seconds / 60)) $$((seconds % 60))
 
 # Reference model: its own tests, and the committed cases against a fresh generation
 ci-model:
@@ -42,8 +86,11 @@ ci-model:
 	python3 model/gen_cases.py --check
 
 # Sign-off checks that need only the sources
+# The run is pointed at a layout folder that never exists. Sign-off reads the synthesized netlist and
+# the final DEF wherever they are found, and in CI the flow writes them at the same time.
 ci-sources:
-	signoff run signoff/dhe.toml --only lock,design,bench,mutants,coverage --out build/signoff/sources
+	signoff run signoff/dhe.toml --only lock,design,bench,mutants,coverage -D flow=build/no_layout \
+	    --out build/signoff/sources -j $(SOURCES_JOBS)
 
 # Content stamps
 # A stage runs again when the content of its inputs or settings changes, not their dates: the stamp is
@@ -145,7 +192,7 @@ $(FLOW)/dhe_placed.png: $(FLOW)/5_place/dhe.odb flow/image.tcl
 
 # Constraints and taps of the placed design against the specification's limits
 ci-early: $(FLOW)/5_place/dhe.odb
-	signoff run signoff/dhe.toml --early $(FLOW)/5_place/dhe.def --out build/flow/signoff_early -j 4
+	signoff run signoff/dhe.toml --early $(FLOW)/5_place/dhe.def --out build/flow/signoff_early -j $(EARLY_JOBS)
 
 # Scan chains, lockup latches, scan ports and the scan enable tree
 export SCAN_CHAINS SCAN_BAND SCAN_ENABLE_FANOUT
@@ -404,6 +451,4 @@ include tools/bist_power.mk
 include tools/handoff.mk
 
 # Scan in CI: the chain targets on the stitched design, the shift and reset simulations, and their bad cases
-CI_STEPS += ci-scan
-
 ci-scan: check-chains check-chains-fails checks

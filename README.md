@@ -98,16 +98,24 @@ The test command, which CI runs through `.ci/run`, is:
 make ci
 ```
 
-It runs the model's tests, `signoff run signoff/dhe.toml --only lock,design,bench,mutants,coverage`,
-the flow through global placement with the floorplan check, the equivalence proof of the placed
-netlist, `signoff run --early` on the placed DEF, and the scan stitching with the chain check and
-the scan shift and reset simulations, and ends with a line that counts the steps passed and failed.
+It runs six steps, each also a target of its own: the model's tests (`ci-model`),
+`signoff run signoff/dhe.toml --only lock,design,bench,mutants,coverage` (`ci-sources`), the flow
+through global placement with the floorplan check (`ci-flow`), the equivalence proof of the placed
+netlist (`ci-equivalence`), `signoff run --early` on the placed DEF (`ci-early`), and the scan
+stitching with the chain check and the scan shift and reset simulations (`ci-scan`). The model and
+source steps run beside the flow, and the last three start together once the flow has passed. A step
+after a failed flow is not run and counts as failed. Each step writes its output to
+`build/ci/STEP.log`, and at the end the logs are printed in step order, followed by a table of results
+and times and a line that counts the steps passed and failed. CI is sized for 15 cores and 47 GB: the
+source checks run with 4 sign-off jobs (`SOURCES_JOBS`), the early run with 12 (`EARLY_JOBS`), and the
+flow and the equivalence proof take `THREADS` from `flow/config.mk`.
 Other targets:
 
 | Target | What it does |
 |---|---|
 | `make layout` | the flow to the final database, GDS and picture in `build/flow/` |
-| `make views` | GDS, LEF, a timing model for SS and for FF, SPEF, netlist and SDC in `build/views/` |
+| `make views` | GDS, LEF, a timing model for each mode at SS and at FF (each checked against the block), SPEF, netlists with and without supplies, SDC, scan and TAP descriptions in `build/views/` |
+| `make check-tap-procedure`, `make tap-chain-gate` | BIST procedures replayed on the final netlist, alone and as a chain of sixteen |
 | `make signoff-checks` | the project's checks on the final design, the IR drop of both loads included |
 | `make signoff` | layout, views, the project's checks and the whole sign-off run |
 | `make check-bist-power` | BIST power against the workload's |
