@@ -422,7 +422,7 @@ view-files: $(VIEW_FILES) $(VIEW_CHECKS)
 # Two layout sessions at a time whatever -j the caller gives, since each takes its own threads
 views:
 	$(MAKE) --no-print-directory -j2 view-files
-	$(MAKE) --no-print-directory views-check-fails handoff-descriptions
+	$(MAKE) --no-print-directory views-check-fails handoff-descriptions ir-report ir-report-fails
 	@echo "Sessions, wall time in s:"
 	@cd $(VIEWS)/logs && for file in *.seconds; do printf '  %-20s %5s\n' "$${file%.seconds}" "$$(cat $$file)"; done
 	@echo "Models against the block:"
@@ -449,6 +449,40 @@ signoff: layout signoff-checks
 include tools/checks.mk
 include tools/bist_power.mk
 include tools/handoff.mk
+
+# IR-drop report of both loads with a drop map, from the IR runs of check-ir-drop
+.PHONY: ir-report ir-report-fails
+
+IR_RUNS = $(abspath $(POWER_DIR))
+IR_INPUTS = $(foreach load,$(POWER_LOADS),$(addprefix $(IR_RUNS)/$(load)/,power.txt ir/report.txt ir/log.txt \
+    ir/VDD.sources ir/VSS.sources ir/VDD.voltage.csv ir/VSS.voltage.csv))
+IR_REPORT_OPTIONS = --loads $(POWER_LOADS) --def $(FLOW)/final/dhe.def $(MACROS:%=--lef $(PLATFORM_DIR)/lef/%.lef) \
+    --sram-mw "$(SRAM_IR_MW)" --limit $(IR_LIMIT)
+
+$(VIEWS)/dhe_ir.rst $(VIEWS)/dhe_ir.png &: $(POWER_REPORTS) $(VIEW_LAYOUT)/dhe.def tests/bist_power/ir_report.py
+	@mkdir -p $(VIEWS)
+	python3 tests/bist_power/ir_report.py $(POWER_DIR) $(IR_REPORT_OPTIONS) --rst $(VIEWS)/dhe_ir.rst --png $(VIEWS)/dhe_ir.png
+
+ir-report: $(VIEWS)/dhe_ir.rst $(VIEWS)/dhe_ir.png
+
+# The BIST load's VSS voltages cut short, and cut to the header: the report must fail on each
+IR_BAD = build/ir_report
+define ir_bad_case
+	rm -rf $(IR_BAD)/$(1) && mkdir -p $(IR_BAD)/$(1)
+	cp -rs $(IR_RUNS)/workload $(IR_RUNS)/bist $(IR_BAD)/$(1)/
+	rm $(IR_BAD)/$(1)/bist/ir/VSS.voltage.csv
+	head -n $(2) $(IR_RUNS)/bist/ir/VSS.voltage.csv > $(IR_BAD)/$(1)/bist/ir/VSS.voltage.csv
+	@if python3 tests/bist_power/ir_report.py $(IR_BAD)/$(1) $(IR_REPORT_OPTIONS) --rst $(IR_BAD)/$(1)/dhe_ir.rst \
+	    --png $(IR_BAD)/$(1)/dhe_ir.png > $(IR_BAD)/$(1).txt 2>&1; then \
+	    cat $(IR_BAD)/$(1).txt; echo "ir_report.py passed the $(1) CSV"; exit 1; fi
+	@sed 's/^/  bad case: /' $(IR_BAD)/$(1).txt
+	@grep -q '$(3)' $(IR_BAD)/$(1).txt || { echo "ir_report.py failed the $(1) CSV, but not on it"; exit 1; }
+endef
+
+ir-report-fails: $(POWER_REPORTS) $(VIEW_LAYOUT)/dhe.def tests/bist_power/ir_report.py
+	$(call ir_bad_case,truncated,100000,VSS.voltage.csv: 99999 instances)
+	$(call ir_bad_case,empty,1,VSS.voltage.csv: no rows)
+	@echo "ir_report.py fails a truncated and an empty CSV as it should"
 
 # Scan in CI: the chain targets on the stitched design, the shift and reset simulations, and their bad cases
 ci-scan: check-chains check-chains-fails checks

@@ -22,8 +22,10 @@ A chain passes from one clock to another only through a ``DLLx1`` lockup latch, 
 domain's first flop takes the bit of the same shift cycle. No chain ends on the first stage of a
 synchronizer.
 
-In the current layout (run r03 in ``runs/``) the chains hold 866 or 867 flops, 20,789 in all, with
-eight lockup latches in chains 0, 4, 7 and 11.
+In the layout of run r09 the chains hold 866 or 867 flops, 20,791 in all, with eight lockup
+latches, two in each of chains 4, 8, 11 and 15. ``make handoff-descriptions`` writes the same chains,
+traced from the final DEF, as a cell table, STIL-like scan structures and a DEF SCANCHAINS section
+(*Integration notes*).
 
 Shift and capture
 =================
@@ -60,6 +62,19 @@ netlist through the workload and through a BIST run, dumps the activity over the
 full-rate intake and over the cycles in which every SRAM is accessed, and solves the static drop of
 each load at SS from the bumps, with the SRAM powers that the specification assumes (4 mW per
 256x256, 1.5 mW per other SRAM). ``make check-bist-power`` compares the two loads' power.
+
+Hand-off checks
+===============
+
+``make check-chain-description`` holds the three scan files to the stitch's chain table and to a scan
+shift simulation of the final netlist, and reads the DEF fragment back through the layout tool.
+``make check-tap-procedure`` replays the single-instance BIST procedure (SVF) on the final netlist:
+the good die's with no fault, and the failing die's with a stuck bit at address 0x47 of
+``u_token_ram2``. Each run is held to its own expected ``tdo``. ``make tap-chain-gate`` runs the chain
+testbench and the chain's procedure on sixteen copies of the final netlist, and ``make tap-chain-rtl``
+runs them on the RTL. The ``-fails`` targets break three chains of the description, and replay the
+good die's procedure on the failing die, which must fail on the status scan alone. All of them pass
+on the layout of run r09.
 
 TAP
 ===
