@@ -119,3 +119,13 @@ path is an estimate. Placement runs use placement parasitics and ideal clocks.
      - 0 (router)
      - 90,284 synthesized, 103,471 besides taps and fillers
      - `r07_core_straps.rst <r07_core_straps.rst>`_
+   * - r09
+     - ``a498f78``
+     - GDS, own checks, whole sign-off with record
+     - +74 / +74 (flow, extracted); +84.5 (sign-off)
+     - 0 / 0
+     - +6.6 ps at FF (flow); +7.0 ps (sign-off)
+     - 0
+     - 0 (router); sign-off DRC passes
+     - 90,284 synthesized, 104,883 besides taps and fillers; 53.3% of the core less the keep-out
+     - `r09_frozen_outline.rst <r09_frozen_outline.rst>`_
