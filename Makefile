@@ -419,8 +419,9 @@ views-check-fails: $(VIEWS)/check/block_func_slow.undriven $(VIEWS)/check/block_
 .PHONY: view-files views-check-fails
 view-files: $(VIEW_FILES) $(VIEW_CHECKS)
 
-# Two layout sessions at a time whatever -j the caller gives, since each takes its own threads
-views:
+# Two layout sessions at a time whatever -j the caller gives, since each takes its own threads. The
+# layout comes first, and runs again only where its inputs changed.
+views: layout
 	$(MAKE) --no-print-directory -j2 view-files
 	$(MAKE) --no-print-directory views-check-fails handoff-descriptions ir-report ir-report-fails
 	@echo "Sessions, wall time in s:"
