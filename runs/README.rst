@@ -121,7 +121,7 @@ path is an estimate. Placement runs use placement parasitics and ideal clocks.
      - `r07_core_straps.rst <r07_core_straps.rst>`_
    * - r09
      - ``a498f78``
-     - GDS, own checks, whole sign-off with record
+     - GDS, own checks, two whole sign-off runs (record; SIGNOFF OPEN, power and IR open)
      - +74 / +74 (flow, extracted); +84.5 (sign-off)
      - 0 / 0
      - +6.6 ps at FF (flow); +7.0 ps (sign-off)

@@ -140,3 +140,14 @@ check refuses a negative entry and ends before any figure, so the drop is not so
 1.50 mW. Both rows stand in ``signoff/pending`` as faults of the command, with the project's check at
 the specification's SRAM powers in their place. The record row was removed, since the run wrote the
 record.
+
+A second whole run on the same layout (``-j 8``, 1 h 17 min, commit ``7d819ff``, without
+``--record``) read the pending list as it now stands and held the run's figures to the record:
+
+.. code-block:: text
+
+   OPEN  power        0 of 1 items passed
+   OPEN  ir           0 of 1 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  record       20 of 20 items passed
+   SIGNOFF OPEN dhe (not signed off): 27 passed; open: power, ir

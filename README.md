@@ -15,8 +15,9 @@ and the workspace SRAMs on the south edge.
 
 ## Targets and results
 
-The design is **not signed off**. The whole sign-off run r09 judged the layout of commit `a498f78`
-(the RTL of `13818cd`) on the frozen 343.2 x 171.6 um outline and passed 26 checks. Its power check
+The design is **not signed off**. The whole sign-off runs of r09 judged the layout of commit `a498f78`
+(the RTL of `13818cd`) on the frozen 343.2 x 171.6 um outline. The last, on commit `7d819ff`, gave
+SIGNOFF OPEN: 27 checks passed, the record in `runs/signoff.csv` among them. Its power check
 refuses the specification's SRAM power entries below zero, so neither power nor IR drop was judged by
 it; both stand open in [signoff/pending](signoff/pending) as faults of the command, and the project's
 own power and IR drop checks stand in. Figures without a sign-off check come from the flow and the
@@ -73,8 +74,9 @@ Closed:
 - The project's checks on the final design (`make signoff-checks`): floorplan and scan targets, scan
   shift and four-state reset simulations, BIST power against the workload, the IR drop of both loads,
   the scan description and the BIST procedures replayed on the final netlist.
-- The whole sign-off run r09 with the record in `runs/signoff.csv`: every check passes but power and
-  IR drop, which the command does not judge (below).
+- Whole sign-off runs on r09, the first writing the record in `runs/signoff.csv` and the second
+  holding its figures to it: SIGNOFF OPEN, every check passed but power and IR drop, which the command
+  does not judge (below).
 - CI runs its six steps side by side: 14 min 31 s from a fresh clone of `48e206b`, 6 of 6 passed,
   the longest step the source checks (14:31) beside the flow and the early run (1:41 and 10:31).
 
