@@ -37,6 +37,9 @@ CI_LOGS = build/ci
 # because most of their time goes to steps on one core and their mutants overlap those timing runs.
 SOURCES_JOBS = 4
 EARLY_JOBS = 12
+# The whole run's peak memory was about 25 GB at 8 jobs (run r09), which took 1 h 17 min against
+# 1 h 45 min at 6.
+SIGNOFF_JOBS = 8
 
 ci:
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
@@ -443,7 +446,7 @@ signoff-checks: $(FLOW)/final/dhe.gds
 
 signoff: layout signoff-checks
 	$(MAKE) --no-print-directory views
-	signoff run signoff/dhe.toml -j 4
+	signoff run signoff/dhe.toml -j $(SIGNOFF_JOBS)
 
 # Gate-level checks of the stitched netlist, and the power and IR drop of the workload and of BIST on the
 # final netlist; the includes come last, so that their first target is not the default
