@@ -209,9 +209,10 @@ BITS 0. The BSDL has not been read by a BSDL parser, and the STIL not by an ATPG
 Hand-off views
 ==============
 
-``make views`` writes the views of the final layout into ``build/views/``. It reads the layout as it
-stands and never runs the layout steps, so ``make layout`` comes first. The views of a layout in
-another folder are written with ``FLOW=folder``.
+``make views`` writes the views of the final layout into ``build/views/``. It first brings the layout
+up to date (``make layout``), which reruns only the stages whose inputs changed, so from a clean
+checkout it runs the whole flow. The views of a layout in another folder are written with
+``FLOW=folder``.
 
 ========================  ============================================================================
 File                      Contents
