@@ -5,7 +5,8 @@ Integration notes
 The accelerator places ``dhe`` sixteen times, each instance after the LZ77 match stage of one
 Deflate engine. This page collects what the accelerator's integration must do for the block to work
 as specified. Ports and registers are in *Ports, registers and test*, and every figure below comes
-from the layout of run r09 unless another run is named.
+from the layout of run r09 unless another run is named. The release run r10 rebuilt that layout
+from a clean checkout, byte for byte in its DEF, and read the same figures.
 
 Outline and placement
 =====================

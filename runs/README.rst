@@ -129,3 +129,13 @@ path is an estimate. Placement runs use placement parasitics and ideal clocks.
      - 0 (router); sign-off DRC passes
      - 90,284 synthesized, 104,883 besides taps and fillers; 53.3% of the core less the keep-out
      - `r09_frozen_outline.rst <r09_frozen_outline.rst>`_
+   * - r10
+     - ``055a9f9``
+     - release run: ``make signoff`` from a clean checkout (SIGNOFF OPEN, power and IR open)
+     - +74 / +74 (flow, extracted); +84.5 (sign-off)
+     - 0 / 0
+     - +6.6 ps at FF (flow); +7.0 ps (sign-off)
+     - 0
+     - 0 (router); sign-off DRC passes
+     - the layout of r09, byte for byte in its DEF
+     - `r10_release.rst <r10_release.rst>`_

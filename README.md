@@ -9,45 +9,99 @@ ports and registers are in [doc/interface.rst](doc/interface.rst).
 
 <img src="runs/dhe_routed.png" width="600" alt="Routed dhe, signal layers M2 to M7">
 
-The picture shows the signal layers of the routed design of run r09: the four token SRAMs around the
-keep-out (the empty square), the histogram and code-table register files at the west and east edges
-and the workspace SRAMs on the south edge.
+The picture shows the signal layers of the release layout (run r10, the same layout as r09): the
+four token SRAMs around the keep-out (the empty square), the histogram and code-table register files
+at the west and east edges and the workspace SRAMs on the south edge.
+
+## Release 1.0 and its verdict
+
+Release 1.0 is tagged `v1.0`. Its design, constraints, flow and checks are those of commit `055a9f9`,
+which the release run r10 built and judged: a whole `make signoff` from a clean checkout with an
+empty build folder (layout, the project's checks, the hand-off views and the whole sign-off run). The
+commits after `055a9f9` up to the tag change only documents and records: this README, the integration
+notes and `runs/`.
+
+The block is **not signed off**. The release run ended with SIGNOFF OPEN: 27 checks passed, five had
+nothing to judge (frozen, antenna, rebuilt, levels, faults), and only power and IR drop are open.
+Both stand in [signoff/pending](signoff/pending) as faults of the command: its power check refuses
+the specification's SRAM power entries below zero (the 256x64 SRAMs' and the register files' 1.5 mW
+less the views' own 2.4 and 4.7 mW) and ends before any figure, so sign-off solves no power and no
+drop. The project's own checks stand in: at the specification's SRAM powers the worst static drop is
+1.81% (VSS, workload) against 2.4%.
 
 ## Targets and results
 
-The design is **not signed off**. The whole sign-off runs of r09 judged the layout of commit `a498f78`
-(the RTL of `13818cd`) on the frozen 343.2 x 171.6 um outline. The last, on commit `7d819ff`, gave
-SIGNOFF OPEN: 27 checks passed, the record in `runs/signoff.csv` among them. Its power check
-refuses the specification's SRAM power entries below zero, so neither power nor IR drop was judged by
-it; both stand open in [signoff/pending](signoff/pending) as faults of the command, and the project's
-own power and IR drop checks stand in. Figures without a sign-off check come from the flow and the
-project's own checks on the same layout, and each names its run in [runs/](runs/README.rst). Timing,
-power and IR drop rest on the typical-only SRAM views, so those figures are estimates.
+Figures from the release run r10 (commit `055a9f9`, the RTL of `13818cd`), which rebuilt the layout
+of r09, byte for byte in its DEF. Figures without a sign-off check come from the flow and the project's own checks
+in the same run. Timing, power and IR drop rest on the typical-only SRAM views, so those figures are
+estimates.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Judged by |
 |---|---|---|---|
-| Setup at SS, func and bist, 850 MHz | slack >= 0 | +84.5 ps, sign-off passes (78 of 78 items) | r09 |
-| Hold at SS and FF, all modes | slack >= 0 | +7.0 ps at FF, sign-off passes | r09 |
-| Clock slew at register pins | <= 60 ps at TT | 42.5 ps, sign-off passes (44 of 44) | r09 |
-| Slew, capacitance | Liberty limits | sign-off passes (25 of 25) | r09 |
-| Token rate, sustained workload | 1.0 token/cycle | 1.0 | r09 |
-| Header latency | <= 2,048 cycles | 1,573 (worst workload block) | r09 |
-| Gate-level bench, BIST read through the TAP included | every run passes | 22 of 22 items on both netlists | r09 |
-| BIST procedure and sixteen-instance TAP chain on the final netlist | pass | pass, with and without a failing SRAM (own check) | r09 |
-| Size | about 50,000 cells planned (limit 100,000) | 90,284 synthesized, 104,883 routed besides taps and fillers | r09 |
-| SRAMs | 10 | 10 | r09 |
-| Outline | 2:1, die 58,700 to 59,100 um2 | 343.2 x 171.6 um die, 58,893 um2 | r09 |
-| Utilization, core less keep-out | 53% | 53.3% routed | r09 |
-| SLVT share | <= 32% of cells | 1.4% | r09 |
-| Scan | 24 chains within 2% | 24 chains of 866 or 867 flops, 8 lockup latches; shift simulation of the final netlist passes | r09 |
-| Routing | signals M1 to M7 | M2 to M7, no marker; sign-off routing passes | r09 |
-| Static IR drop, workload | <= 2.4% at SS | 1.81% VSS, 0.86% VDD at the specification's SRAM powers (own check); not judged by sign-off | r09 |
-| Static IR drop, BIST on all SRAMs | <= 2.4% at SS | 1.79% VSS, 0.88% VDD (own check); BIST draws 44.2 mW against the workload's 50.3 mW | r09 |
-| Clock-domain crossings | every one named | 16 of 16 items | r09 |
-| Coverage | 90% lines and branches | 99.5% lines, 99.0% branches | r09 |
-| Mutants | 85% of 30, 70% of 20 control | 29 of 30 and 19 of 20 caught | r09 |
-| Equivalence, final netlist to RTL | proved | proved (6 of 6 items); rtl proof passes (6 of 6) | r09 |
-| DRC, LVS | clean | both pass (DRC on 126 of the die's 630 windows that the check draws) | r09 |
+| Setup at SS, func and bist, 850 MHz | slack >= 0 | +84.5 ps (78 of 78 items) | sign-off |
+| Hold at SS and FF, all modes | slack >= 0 | +7.0 ps at FF | sign-off |
+| Clock slew at register pins | <= 60 ps at TT | 42.45 ps (44 of 44 items) | sign-off |
+| Slew, capacitance | Liberty limits | 25 of 25 items | sign-off |
+| Token rate, sustained workload | 1.0 token/cycle | 1.0 | sign-off |
+| Header latency | <= 2,048 cycles | 1,573 (worst workload block) | sign-off |
+| Gate-level bench, BIST read through the TAP included | every run passes | 22 of 22 items on both netlists | sign-off |
+| BIST procedure and sixteen-instance TAP chain on the final netlist | pass | pass, with and without a failing SRAM | own check |
+| Size | about 50,000 cells planned (limit 100,000) | 90,274 synthesized, 104,873 placed besides taps and fillers, SRAMs not counted | sign-off |
+| SRAMs | 10 | 10 | sign-off |
+| Outline | 2:1, die 58,700 to 59,100 um2 | 343.2 x 171.6 um die, 58,893 um2 | sign-off |
+| Utilization | 53% of the core less the keep-out | 53.3% (own check); 52.7% of the whole core (sign-off's figure) | own check |
+| SLVT share | <= 32% of cells | 1.4% (1,510 of 104,873) | own check |
+| Scan | 24 chains within 2% | 24 chains of 866 or 867 flops, 8 lockup latches; shift simulation of the final netlist passes | own check |
+| Routing | signals M1 to M7 | M2 to M7, no marker | sign-off |
+| Static IR drop, workload | <= 2.4% at SS | 1.81% VSS, 0.86% VDD at the specification's SRAM powers | own check; open in sign-off |
+| Static IR drop, BIST on all SRAMs | <= 2.4% at SS | 1.79% VSS, 0.88% VDD; BIST draws 44.2 mW against the workload's 50.3 mW | own check; open in sign-off |
+| Clock-domain crossings | every one named | 16 of 16 items | sign-off |
+| Coverage | 90% lines and branches | 99.5% lines, 99.0% branches | sign-off |
+| Mutants | 85% of 30, 70% of 20 control | 29 of 30 and 19 of 20 caught | sign-off |
+| Equivalence, final netlist to RTL | proved | 6 of 6 items; rtl proof 6 of 6 | sign-off |
+| DRC, LVS | clean | both pass (DRC on 126 of the die's 630 windows that the check draws) | sign-off |
+| Timing models against the block | within 5 ps on every port | worst 4.58 ps (scan_out[8] setup at SS, with drivers) | own check |
+
+## Release 1.0
+
+What 1.0 contains:
+- the RTL, frozen at `13818cd`, with its testbench, TAP chain bench, reference model and cases;
+- constraints for the four modes (func, bist, shift, capture) and the flow from synthesis to GDS on
+  the fixed 343.2 x 171.6 um outline, with the records of every run that decided something in
+  [runs/](runs/README.rst);
+- the hand-off views below, the integration notes ([doc/integration.rst](doc/integration.rst)) and
+  the test description ([doc/test.rst](doc/test.rst)).
+
+The hand-off views are built, not committed: `make views` brings the layout up to date and writes and
+checks every view in `build/views/`. From a clean checkout on 15 cores, `make signoff` ran the layout
+(16 minutes), the project's checks (11 minutes), the views (5 minutes) and the whole sign-off run
+(1 h 28 min), 2 h 1 min in all (run r10):
+
+| File | Contents |
+|---|---|
+| `dhe.gds` | layout, with the SRAMs as empty cells of their names, which the accelerator merges by name |
+| `dhe.lef` | abstract: outline, pins on their edges and layers, obstructions on M1 to M7 except the keep-out |
+| `dhe_MODE_CORNER.lib` | timing model for each mode (func, bist, shift, capture) at SS and at FF, each checked against the block |
+| `dhe.spef` | parasitics of the routed design (the kit's extraction rules hold one process model) |
+| `dhe.v`, `dhe_pg.v` | netlist for simulation, and netlist with supplies for LVS |
+| `dhe_MODE.sdc` | standalone constraints of each mode |
+| `dhe_scan_cells.csv`, `dhe_scan.stil`, `dhe_scan.def` | scan chains in shift order, as STIL structures and as a DEF SCANCHAINS section |
+| `dhe.bsdl`, `dhe_bist_*.svf` | TAP instructions and registers, and BIST procedures with the expected results of a good die and of one failing SRAM |
+| `dhe_ir.rst`, `dhe_ir.png` | IR drop report of both loads with the drop map |
+
+Known limitations:
+- Power and IR drop are not judged by sign-off (above); the project's checks stand in.
+- Every timing, power and drop figure through an SRAM is an estimate: the kit's SRAM views are
+  typical only, and their power is the specification's assumption.
+- The block is about twice the planned 50,000 cells, most of it flops in the header builder and the
+  sorter's merge queues; the specification states the measured count and why.
+- Two mutants survive that no port can show (runs s02, r05, r09, r10).
+- Sign-off's DRC draws 126 of the die's 630 windows.
+- The BSDL has not been read by a BSDL parser, nor the STIL by an ATPG tool. The SVF procedures wait
+  a fixed time and do not poll, so they assume an idle encoder.
+- Hold inside the block has 7.0 ps of margin at FF; the accelerator's flat timing may read a few
+  picoseconds less.
+- One SPEF serves both corners, because the kit's extraction rules hold one process model.
 
 ## RTL freeze
 
@@ -77,18 +131,21 @@ Closed:
 - Whole sign-off runs on r09, the first writing the record in `runs/signoff.csv` and the second
   holding its figures to it: SIGNOFF OPEN, every check passed but power and IR drop, which the command
   does not judge (below).
+- Release 1.0: the release run r10, a whole `make signoff` from a clean checkout of `055a9f9`, ended
+  with SIGNOFF OPEN and the figures above; every figure matches r09 and `runs/signoff.csv`
+  ([runs/r10_release.rst](runs/r10_release.rst)).
 - CI runs its six steps side by side: 14 min 31 s from a fresh clone of `48e206b`, 6 of 6 passed,
   the longest step the source checks (14:31) beside the flow and the early run (1:41 and 10:31).
 
 Open (the list of sign-off misses is [signoff/pending](signoff/pending)):
 - Power and IR drop in sign-off: the command refuses the specification's SRAM power entries below zero
   (the 256x64 SRAMs' and the register files' 1.5 mW less the views' own 2.4 and 4.7 mW), so it solves
-  no drop. The project's check at the specification's SRAM powers stands in: 1.81% worst (VSS,
-  workload) against 2.4%.
+  no drop; sign-off 1.6d, tried again on the r09 layout before the release run, refused them the same
+  way. The project's check at the specification's SRAM powers stands in: 1.81% worst (VSS, workload)
+  against 2.4%.
 - Size: about twice the planned 50,000 cells, most of it flops in the header builder and the sorter's
   merge queues; the specification states the measured count and why.
-- Two surviving mutants that no port can show (runs s02, r05, r09).
-- Release 1.0 is not made yet: it takes a whole `make signoff` from a clean checkout.
+- Two surviving mutants that no port can show (runs s02, r05, r09, r10).
 
 Flat timing across a hierarchy does not arise: `dhe` is implemented as one level.
 
