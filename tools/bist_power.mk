@@ -52,10 +52,13 @@ $(POWER_REPORTS): $(POWER_DIR)/%/power.txt: $(POWER_DESIGN)/dhe.odb $(POWER_BENC
 	    && env STAGE_DIR=$(@D)/ir BUMP_LIMIT=1000 REPORT=$(@D)/ir/report.txt \
 	        $(LAYOUT) flow/ir_drop.tcl > $(@D)/ir/log.txt 2>&1 \
 	    && env STAGE_DIR=$(@D)/ir_one_bump BUMP_LIMIT=1 REPORT=$(@D)/ir_one_bump/report.txt \
-	        $(LAYOUT) flow/ir_drop.tcl > $(@D)/ir_one_bump/log.txt 2>&1; \
+	        $(LAYOUT) flow/ir_drop.tcl > $(@D)/ir_one_bump/log.txt 2>&1 \
+	    $(if $(filter workload,$*),&& mkdir -p $(@D)/ir_signoff \
+	    && env STAGE_DIR=$(@D)/ir_signoff BUMP_LIMIT=1000 REPORT=$(@D)/ir_signoff/report.txt SRAM_IR_MW="$(SRAM_SIGNOFF_MW)" \
+	        $(LAYOUT) flow/ir_drop.tcl > $(@D)/ir_signoff/log.txt 2>&1); \
 	status=$$?; rm -f $(@D)/activity.vcd; \
-	test $$status -eq 0 || { tail -20 $(@D)/power.log $(@D)/ir/log.txt $(@D)/ir_one_bump/log.txt; rm -f $@; exit 1; }
-	@if grep -E $(LAYOUT_FAILURES) $(@D)/power.log $(@D)/ir/log.txt; then echo "$*: the log above shows a failure"; rm -f $@; exit 1; fi
+	test $$status -eq 0 || { tail -20 $(@D)/power.log $(@D)/ir*/log.txt; rm -f $@; exit 1; }
+	@if grep -E $(LAYOUT_FAILURES) $(@D)/power.log $(@D)/ir*/log.txt; then echo "$*: the log above shows a failure"; rm -f $@; exit 1; fi
 
 check-bist-power: $(POWER_REPORTS)
 	python3 tests/bist_power/compare_power.py $^
@@ -77,14 +80,14 @@ check-bist-power-fails: $(POWER_REPORTS)
 
 # Static IR drop of each load at the specification's SRAM powers, fed at every bump, and the same with one
 # bump a net, which must fail
-export SRAM_IR_MW
+export SRAM_IR_MW SRAM_SIGNOFF_MW
 IR_LIMIT = $(shell sed -n 's/^ir_drop_pct *= *\([0-9.]*\).*/\1/p' signoff/dhe.limits.toml)
 export IR_LIMIT
 
 check-ir-drop: $(POWER_REPORTS)
-	@for load in $(POWER_LOADS); do \
-	    report=$(POWER_DIR)/$$load/ir/report.txt; sed "s/^/$$load  /" $$report; \
-	    test $$(grep -c '^PASS' $$report) -eq 2 || { echo "IR drop of $$load: not every net passed"; exit 1; }; \
+	@for solve in $(POWER_LOADS:%=%/ir) workload/ir_signoff; do \
+	    report=$(POWER_DIR)/$$solve/report.txt; sed "s|^|$$solve  |" $$report; \
+	    test $$(grep -c '^PASS' $$report) -eq 2 || { echo "IR drop of $$solve: not every net passed"; exit 1; }; \
 	done
 
 check-ir-drop-fails: $(POWER_REPORTS)
