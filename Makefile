@@ -5,7 +5,7 @@ include flow/config.mk
 export PLATFORM_DIR MACROS THREADS
 export DIE_SIZE CORE_UTILIZATION CORE_MARGIN KEEPOUT_SIZE TOKEN_CHANNEL TOKEN_STAGGER
 export HISTOGRAM_CHANNEL MACRO_HALO TAP_DISTANCE
-export RAIL_WIDTH M5_STRAP M6_STRAP M7_STRAP M8_STRAP M9_STRAP SRAM_M5 SRAM_M6 SRAM_M7 REGFILE_M5 REGFILE_M6 REGFILE_M7 BUMP_PITCH BUMP_OFFSET
+export RAIL_WIDTH M5_STRAP M6_STRAP M7_STRAP M8_STRAP M9_STRAP SRAM_M5 SRAM_M6 SRAM_M7 REGFILE_M5 REGFILE_M6 REGFILE_M7 BUMP_PITCH BUMP_OFFSET BUMP_ROWS
 export PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
 SHELL = bash
@@ -140,7 +140,7 @@ $(FLOW)/3_scan/dhe.odb: $(FLOW)/3_scan/inputs
 # Power grid
 $(FLOW)/4_grid/inputs: $(FLOW)/3_scan/dhe.odb FORCE
 	$(call stamp,$< flow/power_grid.tcl $(FLOW_COMMON),$(FLOW_SETTINGS) RAIL_WIDTH M5_STRAP M6_STRAP M7_STRAP M8_STRAP M9_STRAP \
-	    SRAM_M5 SRAM_M6 SRAM_M7 REGFILE_M5 REGFILE_M6 REGFILE_M7 MACRO_HALO BUMP_PITCH BUMP_OFFSET)
+	    SRAM_M5 SRAM_M6 SRAM_M7 REGFILE_M5 REGFILE_M6 REGFILE_M7 MACRO_HALO BUMP_PITCH BUMP_OFFSET BUMP_ROWS)
 
 $(FLOW)/4_grid/dhe.odb: $(FLOW)/4_grid/inputs
 	$(call layout,flow/power_grid.tcl,INPUT_DB=$(FLOW)/3_scan/dhe.odb)
@@ -459,9 +459,11 @@ include tools/handoff.mk
 
 IR_RUNS = $(abspath $(POWER_DIR))
 IR_INPUTS = $(foreach load,$(POWER_LOADS),$(addprefix $(IR_RUNS)/$(load)/,power.txt ir/report.txt ir/log.txt \
-    ir/VDD.sources ir/VSS.sources ir/VDD.voltage.csv ir/VSS.voltage.csv))
-IR_REPORT_OPTIONS = --loads $(POWER_LOADS) --def $(FLOW)/final/dhe.def $(MACROS:%=--lef $(PLATFORM_DIR)/lef/%.lef) \
-    --sram-mw "$(SRAM_IR_MW)" --limit $(IR_LIMIT)
+    ir/VDD.sources ir/VSS.sources ir/VDD.voltage.csv ir/VSS.voltage.csv)) \
+    $(addprefix $(IR_RUNS)/workload/ir_signoff/,report.txt log.txt VDD.sources VSS.sources VDD.voltage.csv VSS.voltage.csv)
+IR_REPORT_OPTIONS = --loads $(POWER_LOADS) signoff=workload/ir_signoff --def $(FLOW)/final/dhe.def \
+    $(MACROS:%=--lef $(PLATFORM_DIR)/lef/%.lef) --sram-mw "$(SRAM_IR_MW)" --sram-mw-of signoff "$(SRAM_SIGNOFF_MW)" \
+    --limit $(IR_LIMIT)
 
 $(VIEWS)/dhe_ir.rst $(VIEWS)/dhe_ir.png &: $(POWER_REPORTS) $(VIEW_LAYOUT)/dhe.def tests/bist_power/ir_report.py
 	@mkdir -p $(VIEWS)

@@ -4,7 +4,8 @@ Design review
 
 The plan was reviewed against the requirements before design work started, by working concrete
 cases through it: area and pin counts against the floorplan, timing budgets across boundaries and
-corners, the clock and power plans, and the design's own hazards. A second reading added S1 to S3.
+corners, the clock and power plans, and the design's own hazards. A second reading added S1 to S3,
+and the review of the changed bump plan (run r11) added R14 to R16.
 Each row gives the failing case, its severity, the fix (or the reason for none) and the test or run
 that covers it. Where the cover is a run that has not yet been made, the README lists it as open.
 
@@ -152,3 +153,31 @@ that covers it. Where the cover is a run that has not yet been made, the README 
      - Each capture pattern pulses exactly one of the three clocks. Shift keeps the common clock.
        The specification, the chain description and the integration notes state the rule.
      - Rule in the specification (Test) and the integration notes. Not a run.
+   * - R14
+     - blocks a target
+     - With VDD and VSS in alternate bump columns, the edge columns are VDD only, and the west and
+       east strips lie about 70 um from any VSS bump. At sign-off's SRAM load (the register files at
+       their views' 4.7 mW) the VSS drop beside the north-west register files is 2.66% against 2.4%.
+     - Every column feeds both nets: VSS at the south and north rows of the even columns and at the
+       middle rows of the odd ones, the same under MX, MY and R180. The M9 strap under each bump of
+       the other net is cut into an island of the bump's net, and all other straps run the full
+       height.
+     - Sign-off's IR check on the r11 layout; ``make check-ir-drop`` at the specification's and at
+       sign-off's SRAM powers.
+   * - R15
+     - blocks a target
+     - The integration notes still gave the alternate columns. An accelerator built from them puts
+       VDD on the bump at (21.6, 10.8) um, which now lands on a VSS island, and shorts the supplies
+       at 14 bumps.
+     - The integration notes give the bump table of the specification and state that every
+       instance needs the same pattern.
+     - Integration notes (Supply and IR drop). Not a run.
+   * - R16
+     - minor
+     - With another row pattern (``VDD VSS VSS VDD``) the islands of two neighbouring rows leave an
+       inverted 2 um segment of the strap's own net between them, which touches both islands. The
+       grid step's bump check looks only for a strap of the bump's net and passes it.
+     - Islands of neighbouring rows join into one segment, an empty segment stops the grid step,
+       and a check stops it where M9 segments of the two nets touch.
+     - Grid step run with three row patterns (clean) and with the cut gap set to zero (the touch check
+       stops it), run r11.

@@ -39,12 +39,25 @@ allow the monitor to overlap the block there.
 Supply and IR drop
 ==================
 
-The block's grid is fed from bumps on a 50 um pitch, VDD and VSS in alternate columns. The first
-VDD bump lies 21.6 um in from the west edge and 10.8 um up from the south edge, so four rows and seven
-columns fall on the block: 16 VDD bumps at x = 21.6, 121.6, 221.6 and 321.6 um and 12 VSS bumps at
-x = 71.6, 171.6 and 271.6 um, each at y = 10.8, 60.8, 110.8 and 160.8 um. The pattern is symmetric,
-so an instance in MX meets the same bumps. Each bump must land on the M9 strap of its own net that
-lies centred under it. M8 carries 2.0 um straps in pairs every 6 um.
+The block's grid is fed from bumps on a 50 um pitch. The first bump lies 21.6 um in from the west
+edge and 10.8 um up from the south edge, so four rows and seven columns fall on the block. Each bump
+has a net of its own, 14 VDD and 14 VSS:
+
+=============  ======  ======  ======  ======  ======  ======  ======
+Row (y, um)    21.6    71.6    121.6   171.6   221.6   271.6   321.6
+=============  ======  ======  ======  ======  ======  ======  ======
+160.8          VSS     VDD     VSS     VDD     VSS     VDD     VSS
+110.8          VDD     VSS     VDD     VSS     VDD     VSS     VDD
+60.8           VDD     VSS     VDD     VSS     VDD     VSS     VDD
+10.8           VSS     VDD     VSS     VDD     VSS     VDD     VSS
+=============  ======  ======  ======  ======  ======  ======  ======
+
+The columns are at x (um) from the west edge. The pattern is the same under MX, MY and R180, so
+every instance in every orientation needs the same nets at the same bumps, and the accelerator's bump
+map must repeat it at each of the sixteen instances: along each column, the south and north rows take
+one net and the two middle rows the other, and neighbouring columns are opposite. Each bump lands on
+an M9 strap segment of its own net centred under it, which is a pin of the abstract. A bump given the
+other net would short the two supplies at that segment. M8 carries 2.0 um straps in pairs every 6 um.
 
 The specification allows 3% of static drop per rail at 1.25 times the heavier of the two loads, and
 the drops of the block and the accelerator add. The block's own drop, from its bumps to its cells,

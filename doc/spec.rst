@@ -330,17 +330,39 @@ Code tables         north-east and south-east corners           beside the packe
 Tokens enter on the west edge, the coded stream leaves on the east edge, and every other port is on
 the south edge. Signals use M2 to M7. M8 and M9 carry only the supply.
 
-**Power grid.** The supply enters at bumps on a 50 um grid, VDD and VSS in alternate columns. The
-grid is centred on the die, the first VDD bump 21.6 um in from the west edge and 10.8 um up, so that
-four rows and seven columns fall on the block (16 VDD and 12 VSS bumps) and a mirrored instance meets
-the same pattern. Each net has a bump column every 100 um, and the current of the cells between two
-columns of one net travels up to 50 um sideways, which only M8 can carry. At about 1.1 W/mm2 (the
-workload's 50.3 mW, times the specification's 1.25, over 0.059 mm2) and 0.63 V, a 100 um wide band
-draws 0.17 mA for each um of height, and one strap pair of width w at pitch p drops about
-0.85 mV x p/w over those 50 um. M8 is therefore as dense as its rules allow
-(2.0 um straps, the widest, at 1.0 um spacing, a VDD and VSS pair every 6 um), and M9 has 2.0 um
-straps in pairs every 6.67 um, an odd number of straps between two bump columns so that one strap of
-the right net is centred under every bump. Below them the core has M1 and M2 rails, M5 straps every
+**Power grid.** The supply enters at bumps on a 50 um grid. The grid is centred on the die, the
+first bump 21.6 um in from the west edge and 10.8 um up, so that four rows and seven columns fall on
+the block. Counting columns from 0 at the west edge, the even columns carry VSS in the south and
+north rows and VDD in the two middle rows, and the odd columns the reverse, 14 bumps of each net:
+
+=============  ======  ======  ======  ======  ======  ======  ======
+Row (y, um)    21.6    71.6    121.6   171.6   221.6   271.6   321.6
+=============  ======  ======  ======  ======  ======  ======  ======
+160.8          VSS     VDD     VSS     VDD     VSS     VDD     VSS
+110.8          VDD     VSS     VDD     VSS     VDD     VSS     VDD
+60.8           VDD     VSS     VDD     VSS     VDD     VSS     VDD
+10.8           VSS     VDD     VSS     VDD     VSS     VDD     VSS
+=============  ======  ======  ======  ======  ======  ======  ======
+
+The pattern is the same under MX and MY, so every instance of the accelerator meets bumps of its own
+nets. Every column feeds both nets, so the register files at the west and east edges have bumps of
+both nets within about 50 um. With VDD and VSS in alternate columns, as first planned, the edge
+columns were VDD only, the west and east strips lay 70 um from any VSS bump, and sign-off's drop
+on VSS reached 2.66% at its SRAM load (run r11). Within a row each net has a bump every 100 um, and
+the current of the cells between two bumps of one net travels up to 50 um sideways, which only M8
+can carry. At about 1.1 W/mm2 (the workload's 50.3 mW, times the specification's 1.25, over
+0.059 mm2) and 0.63 V, a 100 um wide band draws 0.17 mA for each um of height, and one strap pair of
+width w at pitch p drops about 0.85 mV x p/w over those 50 um. M8 is therefore as dense as its
+rules allow (2.0 um straps, the widest, at 1.0 um spacing, a VDD and VSS pair every 6 um), and M9
+has 2.0 um straps in pairs every 6.67 um, an odd number of straps between two bump columns, so that
+a strap of one net is centred under the even columns and a strap of the other under the odd ones.
+In the south and north rows the strap under each bump is of the other net, so that strap is cut
+with a 2 um gap midway to the next row (35.8 and 135.8 um up), and the segment under the bump takes
+the bump's net, with its V8 cuts on that net's M8 straps. Every bump then lands on a strap of its own
+net, all other straps run the full height, and the M9 pins of the abstract follow the segments.
+Cutting every strap at those two lines instead, so that whole rows of bumps changed nets, took away
+the vertical path on M9 between the rows and raised sign-off's VDD drop at the north-west register
+files from 2.1% to 2.6% (run r11). Below them the core has M1 and M2 rails, M5 straps every
 10.8 um, 0.544 um M6 straps every 5.4 um and M7 every 10.8 um.
 
 Every row, and so every stretch of rail between two macros or beside the keep-out, must pass under
@@ -353,11 +375,13 @@ within 10 um.
 
 An SRAM draws several times the current density of the logic, and a register file far more, so each
 macro has its own M5, M6 and M7 straps over its M4 supply pins, joined to the core's M8: every 2.7 um
-on M5 and M6 and 5.4 um on M7 over the SRAMs, every 1.6, 2.0 and 2.7 um over the register files. The
-west and east edges lie next to VDD columns but about 70 um from the nearest VSS column, so VSS drops
-most around the histogram register files in the north-west corner. At the specification's SRAM powers
-the worst drop is 1.81% (VSS) for the workload and 1.79% for BIST on all SRAMs, and 0.86% and 0.88%
-on VDD (run r09), against 2.4%. These figures rest on the typical-only SRAM views and are estimates.
+on M5 and M6 and 5.4 um on M7 over the SRAMs, every 1.6, 2.0 and 2.7 um over the register files.
+The north-west corner holds both histogram register files, and its corner bump is VSS, so VDD drops
+most there, in the channel between the two. At the specification's SRAM powers the worst drop is
+1.40% (VSS) for the workload and for BIST on all SRAMs, and 1.29% and 1.27% on VDD (run r11), against
+2.4%. At the SRAM powers that sign-off counts (the register files and 256x64 SRAMs at their views'
+4.7 and 2.4 mW) the same solve gives 2.11% on VDD and 1.49% on VSS. These figures rest on the
+typical-only SRAM views and are estimates.
 
 Clocks, resets and modes
 ========================

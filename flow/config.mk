@@ -33,10 +33,17 @@ REGFILE_M6 = 0.544 2.0
 REGFILE_M7 = 0.544 2.7
 # The bumps' grid is centred on the die, so that four rows and seven columns fall on it and a mirrored
 # instance meets the same pattern: the first bump is 21.6 um in from the west edge and 10.8 um up.
+# BUMP_ROWS gives the nets of the even columns' bumps from south to north, and the odd columns take the
+# other net. With the corner bumps on one net and alternate columns on the other, both nets reach the
+# west and east strips, which hold the register files (run r11).
 BUMP_PITCH = 50
 BUMP_OFFSET = 21.6 10.8
+BUMP_ROWS = VSS VDD VDD VSS
 # SRAM powers of the specification for IR drop, in mW, which stand in for the views' placeholder figures
 SRAM_IR_MW = fakeram7_256x256 4.0 fakeram_256x64 1.5 fakeregfile_128x64 1.5
+# The same as sign-off's IR check counts them: each view's own 2.69 pJ a cycle on each clock pin at 850 MHz
+# plus 0.129 mW of leakage, plus the limits' entry (1.584 mW for the 256x256 SRAM, 0.001 mW for the others)
+SRAM_SIGNOFF_MW = fakeram7_256x256 4.0 fakeram_256x64 2.417 fakeregfile_128x64 4.703
 
 # Placement
 PLACE_DENSITY = 0.62

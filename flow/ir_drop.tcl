@@ -33,22 +33,27 @@ if {$srams != 10} {
     error "IR drop: $srams SRAMs found, 10 expected"
 }
 
-# Feed points: a square of the M9 strap's width at the centre of each bump
+# Feed points: a square of the M9 strap's width at the centre of each bump. The even columns take the
+# nets of BUMP_ROWS from south to north, and the odd columns the other net.
 set pitch $::env(BUMP_PITCH)
 lassign $::env(BUMP_OFFSET) offset_x offset_y
 set size [lindex $::env(M9_STRAP) 0]
 set die [$block getDieArea]
+set other {VDD VSS VSS VDD}
 set report [open $::env(REPORT) w]
 foreach net {VDD VSS} volts {0.63 0.0} {
     set_pdnsim_net_voltage -net $net -voltage $volts
     set sources [open $::env(STAGE_DIR)/$net.sources w]
     set bumps 0
     for {set column 0} {$offset_x + $column * $pitch < [$die xMax] / $dbu} {incr column} {
-        if {($column % 2 ? "VSS" : "VDD") ne $net} continue
-        for {set y $offset_y} {$y < [$die yMax] / $dbu} {set y [expr {$y + $pitch}]} {
-            if {$bumps >= $::env(BUMP_LIMIT)} continue
-            puts $sources "[expr {$offset_x + $column * $pitch}], $y, $size, $volts"
-            incr bumps
+        set y $offset_y
+        foreach row_net $::env(BUMP_ROWS) {
+            set bump_net [expr {$column % 2 ? [dict get $other $row_net] : $row_net}]
+            if {$bump_net eq $net && $bumps < $::env(BUMP_LIMIT)} {
+                puts $sources "[expr {$offset_x + $column * $pitch}], $y, $size, $volts"
+                incr bumps
+            }
+            set y [expr {$y + $pitch}]
         }
     }
     close $sources

@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] load.tcl]
 read_db $::env(INPUT_DB)
 
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 set dbu [expr {double([[[ord::get_db] getTech] getDbUnitsPerMicron])}]
 set core [$block getCoreArea]
 set core_x0 [expr {[$core xMin] / $dbu}]
@@ -18,14 +19,27 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Bumps
-# Bumps stand on a 50 um grid, VDD and VSS in alternate columns, so that each column lands on one M9
-# strap of its own net. The grid's first bump sits at the offset from the die's lower-left corner.
+# Bumps stand on a 50 um grid. Along each even column the rows take the nets of BUMP_ROWS, south to north,
+# and the odd columns take the other net, so that every column and every row feeds both nets and the
+# pattern is the same under MX and MY. The grid's first bump sits at the offset from the die's lower-left
+# corner.
 set pitch $::env(BUMP_PITCH)
 lassign $::env(BUMP_OFFSET) offset_x offset_y
+set row_nets $::env(BUMP_ROWS)
+set rows {}
+for {set y $offset_y} {$y < $die_y1} {set y [expr {$y + $pitch}]} {
+    lappend rows $y
+}
+if {[llength $rows] != [llength $row_nets]} {
+    error "power grid: [llength $rows] bump rows fall on the die, BUMP_ROWS names [llength $row_nets]"
+}
+set other {VDD VSS VSS VDD}
 set bumps {}
 for {set column 0} {$offset_x + $column * $pitch < $die_x1} {incr column} {
-    set net [expr {$column % 2 ? "VSS" : "VDD"}]
-    for {set y $offset_y} {$y < $die_y1} {set y [expr {$y + $pitch}]} {
+    foreach y $rows net $row_nets {
+        if {$column % 2} {
+            set net [dict get $other $net]
+        }
         dict lappend bumps $net [list M9 [expr {$offset_x + $column * $pitch}] $y]
     }
 }
@@ -86,6 +100,119 @@ sram_grid register_file fakeregfile_128x64 $::env(REGFILE_M5) $::env(REGFILE_M6)
 sram_grid sram {fakeram7_256x256 fakeram_256x64} $::env(SRAM_M5) $::env(SRAM_M6) $::env(SRAM_M7)
 
 pdngen
+
+# Bump islands
+# The straps above come out full height with VDD centred under the even columns. Where a bump's net
+# differs from the strap under it, that strap is cut midway to the next rows, with the wide-metal end
+# spacing of M9, and the segment between takes the bump's net. The other straps run the full height, so
+# the grid keeps its vertical path on M9. The V8 cuts are then put again at every crossing of an M9
+# segment with an M8 strap of its net, and the M9 pins follow the segments.
+set m9 [$tech findLayer M9]
+set m9_gap [expr {round(2.0 * $dbu)}]
+set islands {}
+dict for {net points} $bumps {
+    foreach point $points {
+        lassign $point layer x y
+        set row [lsearch -real $rows $y]
+        set low [expr {$row == 0 ? -1 : round(($y - $pitch / 2.0) * $dbu) + $m9_gap / 2}]
+        set high [expr {$row == [llength $rows] - 1 ? -1 : round(($y + $pitch / 2.0) * $dbu) - $m9_gap / 2}]
+        lappend islands [list [expr {round($x * $dbu)}] $low $high $net]
+    }
+}
+
+set segments {VDD {} VSS {}}
+set cuts_before 0
+foreach net {VDD VSS} {
+    foreach wire [[$block findNet $net] getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia]} {
+                if {[[[$box getBlockVia] getTopLayer] getName] eq "M9"} {
+                    set m9_via [$box getBlockVia]
+                    incr cuts_before
+                    odb::dbSBox_destroy $box
+                }
+                continue
+            }
+            if {[$box getTechLayer] ne $m9} continue
+            # Islands of two neighbouring rows join into one segment.
+            set pieces {}
+            set start [$box yMin]
+            foreach island [lsort -integer -index 1 $islands] {
+                lassign $island x low high island_net
+                if {$x <= [$box xMin] || $x >= [$box xMax] || $island_net eq $net} continue
+                set top [expr {$high < 0 ? [$box yMax] : $high}]
+                if {$low >= 0 && $low - $m9_gap > $start} {
+                    lappend pieces [list $net $start [expr {$low - $m9_gap}]]
+                } elseif {[llength $pieces] && [lindex $pieces end 0] eq $island_net} {
+                    lset pieces end 2 $top
+                    set start [expr {$top + $m9_gap}]
+                    continue
+                }
+                lappend pieces [list $island_net [expr {max($low, [$box yMin])}] $top]
+                set start [expr {$top + $m9_gap}]
+            }
+            if {$start < [$box yMax]} {
+                lappend pieces [list $net $start [$box yMax]]
+            }
+            foreach piece $pieces {
+                lassign $piece piece_net y0 y1
+                if {$y1 <= $y0} {
+                    error "power grid: an empty $piece_net M9 segment at x [$box xMin] from $y0 to $y1"
+                }
+                dict lappend segments $piece_net [list [$box xMin] $y0 [$box xMax] $y1]
+            }
+            odb::dbSBox_destroy $box
+        }
+    }
+}
+
+set cuts_after 0
+foreach net {VDD VSS} {
+    set wire [lindex [[$block findNet $net] getSWires] 0]
+    set m8_straps {}
+    foreach box [$wire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M8"} {
+            lappend m8_straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set bterm [$block findBTerm $net]
+    foreach pin [$bterm getBPins] {
+        foreach pin_box [$pin getBoxes] {
+            if {[$pin_box getTechLayer] eq $m9} {
+                odb::dbBPin_destroy $pin
+                break
+            }
+        }
+    }
+    set pin [odb::dbBPin_create $bterm]
+    $pin setPlacementStatus FIRM
+    foreach segment [dict get $segments $net] {
+        lassign $segment x0 y0 x1 y1
+        odb::dbSBox_create $wire $m9 $x0 $y0 $x1 $y1 STRIPE
+        odb::dbBox_create $pin $m9 $x0 $y0 $x1 $y1
+        set x [expr {($x0 + $x1) / 2}]
+        foreach strap $m8_straps {
+            lassign $strap sx0 sy0 sx1 sy1
+            if {$sx0 <= $x0 && $sx1 >= $x1 && $sy0 >= $y0 && $sy1 <= $y1} {
+                odb::dbSBox_create $wire $m9_via $x [expr {($sy0 + $sy1) / 2}] STRIPE
+                incr cuts_after
+            }
+        }
+    }
+}
+puts "power grid: [llength [dict get $segments VDD]] VDD and [llength [dict get $segments VSS]] VSS M9 segments,\
+    $cuts_before V8 arrays before the cut and $cuts_after after"
+
+# No M9 segment of one net may touch or overlap one of the other.
+foreach first [dict get $segments VDD] {
+    lassign $first ax0 ay0 ax1 ay1
+    foreach second [dict get $segments VSS] {
+        lassign $second bx0 by0 bx1 by1
+        if {$ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1} {
+            error "power grid: the VDD M9 segment $first touches the VSS segment $second"
+        }
+    }
+}
 
 # Every bump must land on a strap of its own net.
 dict for {net points} $bumps {

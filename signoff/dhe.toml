@@ -13,17 +13,18 @@ def = "$flow/final/dhe.def"
 gds = "$flow/final/dhe.gds"
 
 # Power is taken over the workload's full-rate intake. Supplies enter at the bumps, one feed point at
-# each bump's centre on its M9 strap (flow/power_grid.tcl).
+# each bump's centre on its M9 strap, as flow/power_grid.tcl writes them to power_sources.toml.
 [power]
 from_ns = "steady_from_ns"
 to_ns = "steady_to_ns"
-sources.VDD = [["M9", 21.6, 10.8], ["M9", 21.6, 60.8], ["M9", 21.6, 110.8], ["M9", 21.6, 160.8],
-    ["M9", 121.6, 10.8], ["M9", 121.6, 60.8], ["M9", 121.6, 110.8], ["M9", 121.6, 160.8], ["M9", 221.6, 10.8],
-    ["M9", 221.6, 60.8], ["M9", 221.6, 110.8], ["M9", 221.6, 160.8], ["M9", 321.6, 10.8], ["M9", 321.6, 60.8],
-    ["M9", 321.6, 110.8], ["M9", 321.6, 160.8]]
-sources.VSS = [["M9", 71.6, 10.8], ["M9", 71.6, 60.8], ["M9", 71.6, 110.8], ["M9", 71.6, 160.8],
-    ["M9", 171.6, 10.8], ["M9", 171.6, 60.8], ["M9", 171.6, 110.8], ["M9", 171.6, 160.8], ["M9", 271.6, 10.8],
-    ["M9", 271.6, 60.8], ["M9", 271.6, 110.8], ["M9", 271.6, 160.8]]
+sources.VDD = [["M9", 21.6, 60.8], ["M9", 21.6, 110.8], ["M9", 71.6, 10.8], ["M9", 71.6, 160.8],
+    ["M9", 121.6, 60.8], ["M9", 121.6, 110.8], ["M9", 171.6, 10.8], ["M9", 171.6, 160.8],
+    ["M9", 221.6, 60.8], ["M9", 221.6, 110.8], ["M9", 271.6, 10.8], ["M9", 271.6, 160.8],
+    ["M9", 321.6, 60.8], ["M9", 321.6, 110.8]]
+sources.VSS = [["M9", 21.6, 10.8], ["M9", 21.6, 160.8], ["M9", 71.6, 60.8], ["M9", 71.6, 110.8],
+    ["M9", 121.6, 10.8], ["M9", 121.6, 160.8], ["M9", 171.6, 60.8], ["M9", 171.6, 110.8],
+    ["M9", 221.6, 10.8], ["M9", 221.6, 160.8], ["M9", 271.6, 60.8], ["M9", 271.6, 110.8],
+    ["M9", 321.6, 10.8], ["M9", 321.6, 160.8]]
 
 # Modes
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""IR-drop hand-off report and drop map of dhe, from the static IR runs of the two loads."""
+"""IR-drop hand-off report and drop map of dhe, from the static IR runs of its loads."""
 
 import argparse
 import csv
@@ -247,10 +247,14 @@ def read_voltages(path, net, volts, masters, srams, bin_size, top):
 
 
 def read_load(folder, load, masters, srams, sram_mw, limit, bin_size, top):
-    run = folder / load
+    """One solve: NAME reads NAME/ir, and NAME=RUN/DIR reads RUN/DIR with the power of RUN."""
+    name, _, where = load.partition("=")
+    run_name, _, ir_name = (where or name).partition("/")
+    run = folder / run_name
+    ir = run / (ir_name or "ir")
     power = read_power(run / "power.txt")
-    solver = read_solver_totals(run / "ir" / "log.txt")
-    verdicts = read_verdicts(run / "ir" / "report.txt")
+    solver = read_solver_totals(ir / "log.txt")
+    verdicts = read_verdicts(ir / "report.txt")
 
     sram_total = sum(sram_mw[master] for _, master, _ in srams)
     power["logic"] = power["Total"] - power["Macro"]
@@ -259,36 +263,36 @@ def read_load(folder, load, masters, srams, sram_mw, limit, bin_size, top):
     for net, written in solver.items():
         exponent = math.floor(math.log10(abs(float(written)))) if float(written) else 0
         if abs(power["solver"] / 1e3 - float(written)) > 0.5 * 10 ** (exponent - 2) + 1e-12:
-            raise InputError(f"{run}/ir/log.txt: the solver's {net} total of {written} W is not the power "
+            raise InputError(f"{ir}/log.txt: the solver's {net} total of {written} W is not the power "
                              f"report less its macros plus the SRAM figures ({power['solver']:.3f} mW)")
     power["solver_written"] = solver["VDD"]
 
     nets = {}
     for net in NETS:
-        sources = read_sources(run / "ir" / f"{net}.sources")
-        result = read_voltages(run / "ir" / f"{net}.voltage.csv", net, sources[0][3], masters,
+        sources = read_sources(ir / f"{net}.sources")
+        result = read_voltages(ir / f"{net}.voltage.csv", net, sources[0][3], masters,
                                {name for name, _, _ in srams}, bin_size, top)
         result["sources"] = sources
         verdict, bumps, reported = verdicts[net]
         if bumps != len(sources):
-            raise InputError(f"{run}/ir/report.txt: {bumps} {net} bumps, {len(sources)} feed points")
+            raise InputError(f"{ir}/report.txt: {bumps} {net} bumps, {len(sources)} feed points")
         if abs(result["worst"][0] - reported) > 0.051:
-            raise InputError(f"{run}/ir/report.txt: worst {net} drop {reported} mV, the CSV gives "
+            raise InputError(f"{ir}/report.txt: worst {net} drop {reported} mV, the CSV gives "
                              f"{result['worst'][0]:.2f} mV")
         result["reported"] = verdict
         nets[net] = result
 
     supply = nets["VDD"]["sources"][0][3]
     if supply <= 0.0:
-        raise InputError(f"{run}/ir/VDD.sources: VDD fed at {supply} V")
+        raise InputError(f"{ir}/VDD.sources: VDD fed at {supply} V")
     if nets["VSS"]["sources"][0][3] != 0.0:
-        raise InputError(f"{run}/ir/VSS.sources: VSS fed at {nets['VSS']['sources'][0][3]} V")
+        raise InputError(f"{ir}/VSS.sources: VSS fed at {nets['VSS']['sources'][0][3]} V")
     for net, result in nets.items():
         result["percent"] = result["worst"][0] / (supply * 1e3) * 100
         result["verdict"] = "PASS" if result["percent"] <= limit else "FAIL"
         if result["verdict"] != result["reported"]:
-            raise InputError(f"{run}/ir/report.txt: {net} {result['reported']}, the CSV gives {result['verdict']}")
-    return {"power": power, "nets": nets, "supply": supply, "folder": run}
+            raise InputError(f"{ir}/report.txt: {net} {result['reported']}, the CSV gives {result['verdict']}")
+    return {"power": power, "nets": nets, "supply": supply, "folder": run, "ir": ir, "sram_mw": sram_mw}
 
 
 # Picture
@@ -508,6 +512,18 @@ def spaced(values):
     return ", ".join(f"{value:g}" for value in values)
 
 
+def sram_note(loads):
+    """Which SRAM powers each load was solved with, when they differ."""
+    sets = {tuple(sorted(data["sram_mw"].items())) for data in loads.values()}
+    if len(sets) == 1:
+        return "Each SRAM takes the power that the specification assumes. "
+    first = next(iter(loads.values()))["sram_mw"]
+    others = [name for name, data in loads.items() if data["sram_mw"] != first]
+    return (f"The solve{'' if len(others) == 1 else 's'} named {' and '.join(others)} repeat{'s' if len(others) == 1 else ''} "
+            f"the workload with the SRAM powers that sign-off counts, each SRAM view's own power plus the limits' "
+            f"entry, where the others take the specification's. ")
+
+
 def write_report(path, picture, options, def_sha, die, masters, loads, srams, sram_mw, keepout, tops):
     supply = next(iter(loads.values()))["supply"]
     limit_mv = options.limit / 100 * supply * 1e3
@@ -517,15 +533,16 @@ def write_report(path, picture, options, def_sha, die, masters, loads, srams, sr
     out = [f".. Generated by tests/bist_power/ir_report.py from {options.runs}. Do not edit.", "",
            "IR drop of dhe", "==============", ""]
 
-    out += [f"dhe draws its supply from bumps on the M9 straps, VDD and VSS in alternate columns on a "
-            f"{pitch:g} um grid, over a {die[2] - die[0]:g} x {die[3] - die[1]:g} um die. "
+    out += [f"dhe draws its supply from bumps on the M9 straps on a {pitch:g} um grid, over a "
+            f"{die[2] - die[0]:g} x {die[3] - die[1]:g} um die. Every column and every row of bumps feeds both "
+            f"nets (the feed points are listed below). "
             f"We solve the static IR drop of each net at the slow corner, with the activity of a simulation "
-            f"of the routed netlist, for two loads: the workload (full-rate encoding) and BIST "
-            f"(March C- on all ten SRAMs). The limit is {options.limit:g}% of {supply:g} V, "
-            f"{limit_mv:.1f} mV, on each net.", "",
-           f"The figures come from the layout whose DEF has sha256 ``{def_sha[:16]}``, and from the run folders "
-           f"{', '.join(literal(data['folder']) for data in loads.values())} written by ``make check-ir-drop``. "
-           f"The SRAM powers are the specification's assumption and the SRAM views are typical only, "
+            f"of the routed netlist, for the two loads of the specification: the workload (full-rate encoding) "
+            f"and BIST (March C- on all ten SRAMs). " + sram_note(loads) +
+            f"The limit is {options.limit:g}% of {supply:g} V, {limit_mv:.1f} mV, on each net.", "",
+           f"The figures come from the layout whose DEF has sha256 ``{def_sha[:16]}``, and from the solves in "
+           f"{', '.join(literal(data['ir']) for data in loads.values())}, written by ``make check-ir-drop``. "
+           f"The SRAM powers are assumptions and the SRAM views are typical only, "
            f"so every figure here is an estimate.", ""]
 
     # Summary
@@ -559,7 +576,7 @@ def write_report(path, picture, options, def_sha, die, masters, loads, srams, sr
 
     # Power
     out += ["Power", "-----", "",
-            "The SRAMs' Liberty power is a placeholder, so the solver gives every SRAM the specification's figure "
+            "The SRAMs' Liberty power is a placeholder, so the solver gives every SRAM a figure of its own "
             "in its place and takes the rest from the power of the simulated window. The solver's own total "
             "agrees with this sum to the three figures it writes.", ""]
     rows = []
@@ -569,21 +586,21 @@ def write_report(path, picture, options, def_sha, die, masters, loads, srams, sr
         rows.append([load, f"{(window[1] - window[0]) / 1e6:.2f}" if window else "-", f"{power['Total']:.2f}",
                      f"{power['Macro']:.2f}", f"{power['logic']:.2f}", f"{power['srams']:.2f}",
                      f"{power['solver']:.2f}", f"{float(power['solver_written']) * 1e3:.1f}"])
-    out += [table(["Load", "Window (us)", "Power report", "SRAMs in it", "Rest", "SRAMs as specified",
+    out += [table(["Load", "Window (us)", "Power report", "SRAMs in it", "Rest", "SRAMs as solved",
                    "Solved", "Solver wrote"], rows)]
     out += ["All powers are in mW. The power report of the window holds the SRAMs at their Liberty "
-            "placeholder, and *Solved* is the rest plus the SRAMs at the specification's figures:", ""]
+            "placeholder, and *Solved* is the rest plus the SRAMs at the figures below (mW each):", ""]
     counts = {}
     for _, master, _ in srams:
         counts[master] = counts.get(master, 0) + 1
-    out += [table(["SRAM", "Instances", "mW each", "mW"],
-                  [[master, count, f"{sram_mw[master]:.1f}", f"{count * sram_mw[master]:.1f}"]
+    out += [table(["SRAM", "Instances"] + list(loads),
+                  [[master, count] + [f"{data['sram_mw'][master]:.3g}" for data in loads.values()]
                    for master, count in sorted(counts.items())])]
 
     # Feed points
     out += ["Feed points", "-----------", "",
             "Each bump feeds its net as a square of the M9 strap's width at the bump's centre. The feed "
-            "points are the same for both loads:", ""]
+            "points are the same for every load:", ""]
     rows = []
     for net, result in first.items():
         sources = result["sources"]
@@ -611,19 +628,32 @@ def write_report(path, picture, options, def_sha, die, masters, loads, srams, sr
             f"Layout: ``{os.path.normpath(options.def_file)}``, sha256 ``{def_sha}``, "
             f"keep-out {', '.join(f'({k[0]:g}, {k[1]:g}) to ({k[2]:g}, {k[3]:g}) um' for k in keepout[:1])}.", ""]
     for load, data in loads.items():
-        folder = data["folder"]
-        out += [f"{load}: ``{folder}/power.txt``, ``{folder}/ir/report.txt``, ``{folder}/ir/log.txt`` and "
-                f"``{folder}/ir/{{VDD,VSS}}.voltage.csv`` with ``.sources``.", ""]
+        folder, ir = data["folder"], data["ir"]
+        out += [f"{load}: ``{folder}/power.txt``, ``{ir}/report.txt``, ``{ir}/log.txt`` and "
+                f"``{ir}/{{VDD,VSS}}.voltage.csv`` with ``.sources``.", ""]
     Path(path).write_text("\n".join(out).rstrip() + "\n")
+
+
+def read_pairs(text):
+    pairs = text.split()
+    if not pairs or len(pairs) % 2:
+        raise InputError(f"'{text}': SRAM cell and mW pairs expected")
+    try:
+        return {pairs[index]: float(pairs[index + 1]) for index in range(0, len(pairs), 2)}
+    except ValueError:
+        raise InputError(f"'{text}': unreadable mW") from None
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", type=Path, help="folder of the power runs, one subfolder a load")
-    parser.add_argument("--loads", nargs="+", default=["workload", "bist"])
+    parser.add_argument("--loads", nargs="+", default=["workload", "bist"],
+                        help="NAME (the solve in NAME/ir) or NAME=RUN/DIR (the solve in RUN/DIR)")
     parser.add_argument("--def", dest="def_file", type=Path, required=True, help="final DEF of the layout")
     parser.add_argument("--lef", type=Path, action="append", default=[], help="LEF of an SRAM, once a file")
     parser.add_argument("--sram-mw", required=True, help="SRAM cell and mW pairs, as SRAM_IR_MW")
+    parser.add_argument("--sram-mw-of", nargs=2, action="append", default=[], metavar=("NAME", "PAIRS"),
+                        help="other SRAM cell and mW pairs for the load NAME")
     parser.add_argument("--limit", type=float, required=True, help="IR drop limit in percent of the supply")
     parser.add_argument("--bin", type=float, default=2.0, help="square of the map in um")
     parser.add_argument("--top", type=int, default=10, help="worst cells listed for each load and net")
@@ -632,13 +662,15 @@ def main():
     options = parser.parse_args()
 
     try:
-        pairs = options.sram_mw.split()
-        if not pairs or len(pairs) % 2:
-            raise InputError(f"--sram-mw '{options.sram_mw}': cell and mW pairs expected")
-        try:
-            sram_mw = {pairs[index]: float(pairs[index + 1]) for index in range(0, len(pairs), 2)}
-        except ValueError:
-            raise InputError(f"--sram-mw '{options.sram_mw}': unreadable mW") from None
+        sram_mw = read_pairs(options.sram_mw)
+        load_names = [load.partition("=")[0] for load in options.loads]
+        sram_mw_of = {}
+        for name, pairs in options.sram_mw_of:
+            if name not in load_names:
+                raise InputError(f"--sram-mw-of {name}: no such load")
+            sram_mw_of[name] = read_pairs(pairs)
+            if set(sram_mw_of[name]) != set(sram_mw):
+                raise InputError(f"--sram-mw-of {name}: other SRAMs than --sram-mw")
 
         def_sha = sha256(need_file(options.def_file))
         die, masters, placements, keepout = read_def(options.def_file)
@@ -646,9 +678,9 @@ def main():
         if not srams:
             raise InputError(f"{options.def_file}: none of the SRAMs of --sram-mw is placed")
         loads = {}
-        for load in options.loads:
-            loads[load] = read_load(options.runs, load, masters, srams, sram_mw, options.limit,
-                                    options.bin, options.top)
+        for load, name in zip(options.loads, load_names):
+            loads[name] = read_load(options.runs, load, masters, srams, sram_mw_of.get(name, sram_mw),
+                                    options.limit, options.bin, options.top)
     except InputError as error:
         print(f"ir_report: {error}", file=sys.stderr)
         return 1
