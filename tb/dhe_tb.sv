@@ -45,6 +45,14 @@ module dhe_tb;
   localparam logic [31:0] IDCODE_VALUE = 32'h1DE5_0001;
   localparam logic [15:0] TEST_SETUP_RESET = 16'h03ff;
 
+  // A tms walk over all 32 arcs of the controller, from Run-Test/Idle back to it with tdi low, and
+  // the tdo that the standard gives along it. The first Update-IR follows no shift, so it selects the
+  // captured 0001 (IDCODE), whose bit 0 is the first one in the DR scan that follows. The second IR
+  // scan shifts the captured 0001 out and zeros in, which leaves code 0000 (BYPASS).
+  localparam logic [63:0] WALK_PATH = 64'h064a_6f65_d476;
+  localparam int WALK_STEPS = 44;
+  localparam logic [63:0] WALK_TDO = 64'h0002_0000_0200;
+
   // Ports
   logic        clk;
   logic        sample;
@@ -915,6 +923,7 @@ module dhe_tb;
     logic [TAP_BITS-1:0] captured;
     logic [103:0] status;
     logic [3:0] unknown [11];
+    logic [63:0] walked;
 
     // IDCODE after the power-up reset, and the register lengths
     expect_idcode("after power-up");
@@ -946,6 +955,14 @@ module dhe_tb;
     instruction = IR_BYPASS;
     check_bypass("BYPASS through Pause-IR");
 
+    // Every arc of the controller
+    u_tap.walk_tdo(WALK_PATH, WALK_STEPS, walked);
+    if (walked !== WALK_TDO) begin
+      error($sformatf("tdo along the walk of every arc was %h, expected %h", walked, WALK_TDO));
+    end
+    instruction = 4'b0000;
+    check_bypass("after the walk of every arc");
+
     // Five tms cycles from Shift-DR select IDCODE
     u_tap.walk(16'b001, 3);
     u_tap.reset_by_tms();
@@ -974,6 +991,22 @@ module dhe_tb;
     select_instruction(IR_BIST_RUN);
     check_length(1, '0, "BIST_RUN");
     set_bist_request(1'b0);
+
+    // Ones shifted through the other registers change neither BIST_RUN nor TEST_SETUP, and
+    // BIST_STATUS keeps its capture
+    load_instruction(IR_IDCODE);
+    scan_data(32, '1, captured);
+    load_instruction(IR_BYPASS);
+    scan_data(16, '1, captured);
+    load_instruction(IR_BIST_STATUS);
+    scan_data(104, '1, captured);
+    read_bist_status(status);
+    if (status !== '0) begin
+      error($sformatf("BIST_STATUS %h after ones were shifted into it", status));
+    end
+    set_bist_request(1'b0);
+    write_test_setup(16'h0155, 16'h0155, "TEST_SETUP after scans of the other registers");
+    expect_register(REG_STATUS, STATUS_IDLE, "STATUS after ones in every TAP register but BIST_RUN");
 
     // TRST* with tck stopped, and with it running, from a shift
     load_instruction(IR_BYPASS);

@@ -158,7 +158,7 @@ module dhe_tb_tap_host (
   int scan_pause;
   logic [MAX_BITS-1:0] shift_data;
   logic [MAX_BITS-1:0] shift_result;
-  logic [15:0] walk_path;
+  logic [63:0] walk_path;
   int count;
   bit stop_clock;
   realtime reset_width;
@@ -176,10 +176,12 @@ module dhe_tb_tap_host (
           end
         end
 
-        // tms along a path, first bit first
+        // tms along a path, first bit first, with tdi low and tdo kept
         DO_WALK: begin
+          shift_result = '0;
           for (int index = 0; index < count; index++) begin
             step(walk_path[index], 1'b0, captured);
+            shift_result[index] = captured;
           end
         end
 
@@ -268,10 +270,15 @@ module dhe_tb_tap_host (
     serve(DO_IDLE);
   endtask
 
-  task automatic walk(input logic [15:0] path, input int length);
+  task automatic walk(input logic [63:0] path, input int length);
     walk_path = path;
     count = length;
     serve(DO_WALK);
+  endtask
+
+  task automatic walk_tdo(input logic [63:0] path, input int length, output logic [63:0] data_out);
+    walk(path, length);
+    data_out = shift_result[63:0];
   endtask
 
   task automatic scan(input logic instruction, input int length, input logic [MAX_BITS-1:0] data_in,
