@@ -36,6 +36,11 @@ module dhe_tb;
   localparam logic [31:0] STATUS_BIST_DONE = 32'h0000_0005;
   localparam logic [31:0] STATUS_BIST_HOLD = 32'h0000_0004;
 
+  // The integration notes' BIST procedure waits this long after the Update-DR of BIST_RUN, on an
+  // idle encoder, and then reads BIST_STATUS once
+  localparam int PROCEDURE_CLK_CYCLES = 4000;
+  localparam int PROCEDURE_TCK_CYCLES = 8;
+
   // TAP instructions
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_BIST_RUN = 4'b1000;
@@ -202,6 +207,15 @@ module dhe_tb;
   int last_floor;
   logic [3:0] instruction;
   logic bist_request;
+  bit port_held;
+
+  // Once the TAP has seen a BIST run, the token port stays held until the request falls
+  always @(posedge sample) begin
+    if (port_held && s_axis_tready !== 1'b0) begin
+      error($sformatf("s_axis_tready %b while a BIST run holds the token port", s_axis_tready));
+      port_held = 1'b0;
+    end
+  end
 
   // Register helpers
   task automatic expect_register(input logic [7:0] address, input logic [31:0] expected, input string what);
@@ -328,6 +342,9 @@ module dhe_tb;
   // BIST helpers
   task automatic set_bist_request(input logic value);
     logic [TAP_BITS-1:0] captured;
+    if (!value) begin
+      port_held = 1'b0;
+    end
     select_instruction(IR_BIST_RUN);
     scan_data(1, TAP_BITS'(value), captured);
     if (captured[0] !== bist_request) begin
@@ -351,6 +368,9 @@ module dhe_tb;
       scan_data(3, '0, captured);
       if ($countones(captured[2:0]) > 1 || $isunknown(captured[2:0])) begin
         error($sformatf("%s: BIST state bits %b", what, captured[2:0]));
+      end
+      if (captured[2:0] !== 3'b000 && bist_request) begin
+        port_held = 1'b1;
       end
       if (captured[state_bit] === 1'b1) begin
         break;
@@ -406,6 +426,7 @@ module dhe_tb;
     logic [103:0] status;
     set_bist_request(1'b1);
     wait_bist_state(1, what);
+    port_held = 1'b0;
     u_tap.reset_by_trst(1'b1, 60.0);
     after_tap_reset();
     u_tap.idle(1);
@@ -415,6 +436,37 @@ module dhe_tb;
       error($sformatf("%s: BIST_STATUS %h after TRST*", what, status));
     end
     write_test_setup(TEST_SETUP_RESET, TEST_SETUP_RESET, {what, ", after TRST*"});
+  endtask
+
+  // The integration notes' procedure, on an idle encoder: no polling, one capture after the wait
+  task automatic bist_procedure(input logic [9:0] enabled, input int faulty, input int address, input string what);
+    logic [103:0] status;
+    set_bist_request(1'b1);
+    repeat (PROCEDURE_CLK_CYCLES) @(posedge clk);
+    u_tap.idle(PROCEDURE_TCK_CYCLES);
+    read_bist_status(status);
+    check_bist_status(status, enabled, faulty, address, {what, ", read once after the procedure's wait"});
+    complete_bist(enabled, faulty, address, what);
+  endtask
+
+  // rst_n while March C- runs stops the run, and the request that is still high starts no other
+  task automatic run_bist_reset();
+    logic [103:0] status;
+    set_bist_request(1'b1);
+    wait_bist_state(1, "rst_n during BIST");
+    pulse_rst_n();
+    check_clear_time("rst_n during BIST");
+    read_bist_status(status);
+    if (status !== '0) begin
+      error($sformatf("BIST_STATUS %h after rst_n stopped the run", status));
+    end
+    run_stream("after_reset", 0, 100);
+    read_bist_status(status);
+    if (status !== '0) begin
+      error($sformatf("BIST_STATUS %h after a case with the request still high", status));
+    end
+    set_bist_request(1'b0);
+    bist_once(10'h3ff, -1, 0, "BIST after rst_n stopped one");
   endtask
 
   task automatic inject_fault(input string instance_name, input int address, input int bit_index, input bit value);
@@ -452,6 +504,7 @@ module dhe_tb;
   endtask
 
   task automatic pulse_rst_n();
+    port_held = 1'b0;
     @(negedge clk);
     rst_n = 1'b0;
     repeat (4) @(negedge clk);
@@ -818,14 +871,25 @@ module dhe_tb;
     check_counters("bist_traffic", u_streams.block_count);
     run_bist_drain();
 
-    // A stuck bit in one SRAM of each kind. March C- first reads the faulty word at its own
-    // address, whichever value the bit is stuck at, so that address is the first failing one.
+    // A stuck bit in every SRAM. March C- first reads the faulty word at its own address,
+    // whichever value the bit is stuck at, so that address is the first failing one. The first and
+    // last words and bits are among them, and most runs follow the integration notes' procedure.
     inject_fault("u_token_ram1", 8'h5b, 200, 1'b1);
     bist_once(10'h3ff, 1, 8'h5b, "stuck-at-1 in u_token_ram1");
     inject_fault("u_work_ram0", 8'hc4, 17, 1'b0);
     bist_once(10'h3ff, 6, 8'hc4, "stuck-at-0 in u_work_ram0");
     inject_fault("u_code_ram1", 8'h3e, 63, 1'b1);
     bist_once(10'h3ff, 9, 8'h3e, "stuck-at-1 in u_code_ram1");
+    inject_fault("u_token_ram0", 8'hff, 255, 1'b0);
+    bist_procedure(10'h3ff, 0, 8'hff, "stuck-at-0 in u_token_ram0");
+    inject_fault("u_token_ram3", 8'h00, 0, 1'b1);
+    bist_procedure(10'h3ff, 3, 8'h00, "stuck-at-1 in u_token_ram3");
+    inject_fault("u_hist_ram1", 8'h7f, 0, 1'b1);
+    bist_procedure(10'h3ff, 5, 8'h7f, "stuck-at-1 in u_hist_ram1");
+    inject_fault("u_work_ram1", 8'h80, 63, 1'b0);
+    bist_procedure(10'h3ff, 7, 8'h80, "stuck-at-0 in u_work_ram1");
+    inject_fault("u_code_ram0", 8'h00, 40, 1'b0);
+    bist_procedure(10'h3ff, 8, 8'h00, "stuck-at-0 in u_code_ram0");
 
     // A fault in an SRAM that TEST_SETUP leaves out
     inject_fault("u_token_ram2", 8'h10, 3, 1'b1);
@@ -847,6 +911,7 @@ module dhe_tb;
       error($sformatf("BIST_STATUS %h after the request fell", status));
     end
     remove_fault();
+    run_bist_reset();
 
     // TEST_SETUP bit 10 resets an encoder whose output never drains
     run_bist_encoder_reset();
@@ -1047,6 +1112,7 @@ module dhe_tb;
     last_floor = 0;
     instruction = IR_IDCODE;
     bist_request = 1'b0;
+    port_held = 1'b0;
     test = "";
     void'($value$plusargs("test=%s", test));
     power_up();
