@@ -35,6 +35,7 @@ module dhe_tb;
   localparam logic [31:0] STATUS_IDLE = 32'h0000_0001;
   localparam logic [31:0] STATUS_BIST_DONE = 32'h0000_0005;
   localparam logic [31:0] STATUS_BIST_HOLD = 32'h0000_0004;
+  localparam logic [31:0] STATUS_BIST_CLEARING = 32'h0000_0007;
 
   // The integration notes' BIST procedure waits this long after the Update-DR of BIST_RUN, on an
   // idle encoder, and then reads BIST_STATUS once
@@ -447,6 +448,33 @@ module dhe_tb;
     read_bist_status(status);
     check_bist_status(status, enabled, faulty, address, {what, ", read once after the procedure's wait"});
     complete_bist(enabled, faulty, address, what);
+  endtask
+
+  // STATUS polled through a run on an idle encoder: bist_hold throughout, and clearing seen once
+  task automatic bist_watching_status(input string what);
+    logic [31:0] value;
+    bit finished;
+    bit cleared;
+    finished = 1'b0;
+    cleared = 1'b0;
+    set_bist_request(1'b1);
+    fork
+      begin
+        wait_bist_state(2, what);
+        finished = 1'b1;
+      end
+      while (!finished) begin
+        u_cfg.read(REG_STATUS, value);
+        if (value !== STATUS_BIST_DONE && value !== STATUS_BIST_CLEARING) begin
+          error($sformatf("%s: STATUS reads %h in the run", what, value));
+        end
+        cleared |= value[1];
+      end
+    join
+    if (!cleared) begin
+      error($sformatf("%s: STATUS never showed the histogram clear", what));
+    end
+    complete_bist(10'h3ff, -1, 0, what);
   endtask
 
   // rst_n while March C- runs stops the run, and the request that is still high starts no other
@@ -915,6 +943,9 @@ module dhe_tb;
 
     // TEST_SETUP bit 10 resets an encoder whose output never drains
     run_bist_encoder_reset();
+
+    // Register reads through a whole run, the histogram clear included
+    bist_watching_status("STATUS through BIST");
   endtask
 
   // A BIST close of a block of whole ring words, then an unchecked stream end and a checked case,
