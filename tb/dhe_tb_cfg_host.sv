@@ -78,7 +78,7 @@ module dhe_tb_cfg_host (
         cycles++;
         if (cycles > request_limit && !abort) begin
           fatal($sformatf("no cfg_ack within %0d cycles of a %s of register %h", request_limit,
-                          request_write ? "write" : "read", request_address));
+                          request_write ? string'("write") : string'("read"), request_address));
         end
       end
       if (!abort) begin
