@@ -208,7 +208,7 @@ module dhe_tb;
   int last_floor;
   logic [3:0] instruction;
   logic bist_request;
-  bit port_held;
+  bit port_held = 1'b0;
 
   // Once the TAP has seen a BIST run, the token port stays held until the request falls
   always @(posedge sample) begin
@@ -1143,7 +1143,6 @@ module dhe_tb;
     last_floor = 0;
     instruction = IR_IDCODE;
     bist_request = 1'b0;
-    port_held = 1'b0;
     test = "";
     void'($value$plusargs("test=%s", test));
     power_up();
