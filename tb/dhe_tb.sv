@@ -35,6 +35,12 @@ module dhe_tb;
   localparam logic [31:0] STATUS_IDLE = 32'h0000_0001;
   localparam logic [31:0] STATUS_BIST_DONE = 32'h0000_0005;
   localparam logic [31:0] STATUS_BIST_HOLD = 32'h0000_0004;
+  localparam logic [31:0] STATUS_BIST_CLEARING = 32'h0000_0007;
+
+  // The integration notes' BIST procedure waits this long after the Update-DR of BIST_RUN, on an
+  // idle encoder, and then reads BIST_STATUS once
+  localparam int PROCEDURE_CLK_CYCLES = 4000;
+  localparam int PROCEDURE_TCK_CYCLES = 8;
 
   // TAP instructions
   localparam logic [3:0] IR_IDCODE = 4'b0001;
@@ -44,6 +50,14 @@ module dhe_tb;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
   localparam logic [31:0] IDCODE_VALUE = 32'h1DE5_0001;
   localparam logic [15:0] TEST_SETUP_RESET = 16'h03ff;
+
+  // A tms walk over all 32 arcs of the controller, from Run-Test/Idle back to it with tdi low, and
+  // the tdo that the standard gives along it. The first Update-IR follows no shift, so it selects the
+  // captured 0001 (IDCODE), whose bit 0 is the first one in the DR scan that follows. The second IR
+  // scan shifts the captured 0001 out and zeros in, which leaves code 0000 (BYPASS).
+  localparam logic [63:0] WALK_PATH = 64'h064a_6f65_d476;
+  localparam int WALK_STEPS = 44;
+  localparam logic [63:0] WALK_TDO = 64'h0002_0000_0200;
 
   // Ports
   logic        clk;
@@ -194,6 +208,15 @@ module dhe_tb;
   int last_floor;
   logic [3:0] instruction;
   logic bist_request;
+  bit port_held = 1'b0;
+
+  // Once the TAP has seen a BIST run, the token port stays held until the request falls
+  always @(posedge sample) begin
+    if (port_held && s_axis_tready !== 1'b0) begin
+      error($sformatf("s_axis_tready %b while a BIST run holds the token port", s_axis_tready));
+      port_held = 1'b0;
+    end
+  end
 
   // Register helpers
   task automatic expect_register(input logic [7:0] address, input logic [31:0] expected, input string what);
@@ -320,6 +343,9 @@ module dhe_tb;
   // BIST helpers
   task automatic set_bist_request(input logic value);
     logic [TAP_BITS-1:0] captured;
+    if (!value) begin
+      port_held = 1'b0;
+    end
     select_instruction(IR_BIST_RUN);
     scan_data(1, TAP_BITS'(value), captured);
     if (captured[0] !== bist_request) begin
@@ -343,6 +369,9 @@ module dhe_tb;
       scan_data(3, '0, captured);
       if ($countones(captured[2:0]) > 1 || $isunknown(captured[2:0])) begin
         error($sformatf("%s: BIST state bits %b", what, captured[2:0]));
+      end
+      if (captured[2:0] !== 3'b000 && bist_request) begin
+        port_held = 1'b1;
       end
       if (captured[state_bit] === 1'b1) begin
         break;
@@ -398,6 +427,7 @@ module dhe_tb;
     logic [103:0] status;
     set_bist_request(1'b1);
     wait_bist_state(1, what);
+    port_held = 1'b0;
     u_tap.reset_by_trst(1'b1, 60.0);
     after_tap_reset();
     u_tap.idle(1);
@@ -407,6 +437,64 @@ module dhe_tb;
       error($sformatf("%s: BIST_STATUS %h after TRST*", what, status));
     end
     write_test_setup(TEST_SETUP_RESET, TEST_SETUP_RESET, {what, ", after TRST*"});
+  endtask
+
+  // The integration notes' procedure, on an idle encoder: no polling, one capture after the wait
+  task automatic bist_procedure(input logic [9:0] enabled, input int faulty, input int address, input string what);
+    logic [103:0] status;
+    set_bist_request(1'b1);
+    repeat (PROCEDURE_CLK_CYCLES) @(posedge clk);
+    u_tap.idle(PROCEDURE_TCK_CYCLES);
+    read_bist_status(status);
+    check_bist_status(status, enabled, faulty, address, {what, ", read once after the procedure's wait"});
+    complete_bist(enabled, faulty, address, what);
+  endtask
+
+  // STATUS polled through a run on an idle encoder: bist_hold throughout, and clearing seen once
+  task automatic bist_watching_status(input string what);
+    logic [31:0] value;
+    bit finished;
+    bit cleared;
+    finished = 1'b0;
+    cleared = 1'b0;
+    set_bist_request(1'b1);
+    fork
+      begin
+        wait_bist_state(2, what);
+        finished = 1'b1;
+      end
+      while (!finished) begin
+        u_cfg.read(REG_STATUS, value);
+        if (value !== STATUS_BIST_DONE && value !== STATUS_BIST_CLEARING) begin
+          error($sformatf("%s: STATUS reads %h in the run", what, value));
+        end
+        cleared |= value[1];
+      end
+    join
+    if (!cleared) begin
+      error($sformatf("%s: STATUS never showed the histogram clear", what));
+    end
+    complete_bist(10'h3ff, -1, 0, what);
+  endtask
+
+  // rst_n while March C- runs stops the run, and the request that is still high starts no other
+  task automatic run_bist_reset();
+    logic [103:0] status;
+    set_bist_request(1'b1);
+    wait_bist_state(1, "rst_n during BIST");
+    pulse_rst_n();
+    check_clear_time("rst_n during BIST");
+    read_bist_status(status);
+    if (status !== '0) begin
+      error($sformatf("BIST_STATUS %h after rst_n stopped the run", status));
+    end
+    run_stream("after_reset", 0, 100);
+    read_bist_status(status);
+    if (status !== '0) begin
+      error($sformatf("BIST_STATUS %h after a case with the request still high", status));
+    end
+    set_bist_request(1'b0);
+    bist_once(10'h3ff, -1, 0, "BIST after rst_n stopped one");
   endtask
 
   task automatic inject_fault(input string instance_name, input int address, input int bit_index, input bit value);
@@ -444,6 +532,7 @@ module dhe_tb;
   endtask
 
   task automatic pulse_rst_n();
+    port_held = 1'b0;
     @(negedge clk);
     rst_n = 1'b0;
     repeat (4) @(negedge clk);
@@ -810,14 +899,25 @@ module dhe_tb;
     check_counters("bist_traffic", u_streams.block_count);
     run_bist_drain();
 
-    // A stuck bit in one SRAM of each kind. March C- first reads the faulty word at its own
-    // address, whichever value the bit is stuck at, so that address is the first failing one.
+    // A stuck bit in every SRAM. March C- first reads the faulty word at its own address,
+    // whichever value the bit is stuck at, so that address is the first failing one. The first and
+    // last words and bits are among them, and most runs follow the integration notes' procedure.
     inject_fault("u_token_ram1", 8'h5b, 200, 1'b1);
     bist_once(10'h3ff, 1, 8'h5b, "stuck-at-1 in u_token_ram1");
     inject_fault("u_work_ram0", 8'hc4, 17, 1'b0);
     bist_once(10'h3ff, 6, 8'hc4, "stuck-at-0 in u_work_ram0");
     inject_fault("u_code_ram1", 8'h3e, 63, 1'b1);
     bist_once(10'h3ff, 9, 8'h3e, "stuck-at-1 in u_code_ram1");
+    inject_fault("u_token_ram0", 8'hff, 255, 1'b0);
+    bist_procedure(10'h3ff, 0, 8'hff, "stuck-at-0 in u_token_ram0");
+    inject_fault("u_token_ram3", 8'h00, 0, 1'b1);
+    bist_procedure(10'h3ff, 3, 8'h00, "stuck-at-1 in u_token_ram3");
+    inject_fault("u_hist_ram1", 8'h7f, 0, 1'b1);
+    bist_procedure(10'h3ff, 5, 8'h7f, "stuck-at-1 in u_hist_ram1");
+    inject_fault("u_work_ram1", 8'h80, 63, 1'b0);
+    bist_procedure(10'h3ff, 7, 8'h80, "stuck-at-0 in u_work_ram1");
+    inject_fault("u_code_ram0", 8'h00, 40, 1'b0);
+    bist_procedure(10'h3ff, 8, 8'h00, "stuck-at-0 in u_code_ram0");
 
     // A fault in an SRAM that TEST_SETUP leaves out
     inject_fault("u_token_ram2", 8'h10, 3, 1'b1);
@@ -839,9 +939,13 @@ module dhe_tb;
       error($sformatf("BIST_STATUS %h after the request fell", status));
     end
     remove_fault();
+    run_bist_reset();
 
     // TEST_SETUP bit 10 resets an encoder whose output never drains
     run_bist_encoder_reset();
+
+    // Register reads through a whole run, the histogram clear included
+    bist_watching_status("STATUS through BIST");
   endtask
 
   // A BIST close of a block of whole ring words, then an unchecked stream end and a checked case,
@@ -915,6 +1019,7 @@ module dhe_tb;
     logic [TAP_BITS-1:0] captured;
     logic [103:0] status;
     logic [3:0] unknown [11];
+    logic [63:0] walked;
 
     // IDCODE after the power-up reset, and the register lengths
     expect_idcode("after power-up");
@@ -946,6 +1051,14 @@ module dhe_tb;
     instruction = IR_BYPASS;
     check_bypass("BYPASS through Pause-IR");
 
+    // Every arc of the controller
+    u_tap.walk_tdo(WALK_PATH, WALK_STEPS, walked);
+    if (walked !== WALK_TDO) begin
+      error($sformatf("tdo along the walk of every arc was %h, expected %h", walked, WALK_TDO));
+    end
+    instruction = 4'b0000;
+    check_bypass("after the walk of every arc");
+
     // Five tms cycles from Shift-DR select IDCODE
     u_tap.walk(16'b001, 3);
     u_tap.reset_by_tms();
@@ -974,6 +1087,22 @@ module dhe_tb;
     select_instruction(IR_BIST_RUN);
     check_length(1, '0, "BIST_RUN");
     set_bist_request(1'b0);
+
+    // Ones shifted through the other registers change neither BIST_RUN nor TEST_SETUP, and
+    // BIST_STATUS keeps its capture
+    load_instruction(IR_IDCODE);
+    scan_data(32, '1, captured);
+    load_instruction(IR_BYPASS);
+    scan_data(16, '1, captured);
+    load_instruction(IR_BIST_STATUS);
+    scan_data(104, '1, captured);
+    read_bist_status(status);
+    if (status !== '0) begin
+      error($sformatf("BIST_STATUS %h after ones were shifted into it", status));
+    end
+    set_bist_request(1'b0);
+    write_test_setup(16'h0155, 16'h0155, "TEST_SETUP after scans of the other registers");
+    expect_register(REG_STATUS, STATUS_IDLE, "STATUS after ones in every TAP register but BIST_RUN");
 
     // TRST* with tck stopped, and with it running, from a shift
     load_instruction(IR_BYPASS);
