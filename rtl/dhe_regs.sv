@@ -48,8 +48,20 @@ module dhe_regs (
     .data_out (request)
   );
 
+  // Clear after reset
+  // No access starts until the histogram clear that follows a reset has ended (status bit 1). The
+  // clear at the end of a BIST run holds no access, so that STATUS can show it.
+  logic reset_clear;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_clear <= 1'b1;
+    end else if (!status[1]) begin
+      reset_clear <= 1'b0;
+    end
+  end
+
   // Handshake
-  // No access starts while the histograms are cleared (status bit 1).
   typedef enum logic [1:0] {
     ACCESS_IDLE,
     ACCESS_PERFORM,
@@ -62,7 +74,7 @@ module dhe_regs (
   logic [7:0]    address;
   logic [31:0]   write_data;
 
-  assign start = state == ACCESS_IDLE && request && !status[1];
+  assign start = state == ACCESS_IDLE && request && !reset_clear;
 
   always_ff @(posedge clk) begin
     if (rst) begin
