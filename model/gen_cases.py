@@ -354,6 +354,121 @@ def token_bits(tokens, result, indices):
     return total
 
 
+# Deep codes
+
+def histogram_tokens(builder, rng, literal_counts, distance_counts):
+    """Tokens whose block histogram is exactly the given counts (end-of-block aside).
+
+    Matches of length 258 at distance 1 go first, so that every distance has its history, and
+    the stream's first token is a literal."""
+    lengths = [symbol for symbol in LENGTH_SYMBOLS for _ in range(literal_counts[symbol])]
+    distances = [symbol for symbol in range(model.DISTANCE_SYMBOLS)
+                 for _ in range(distance_counts[symbol])]
+    literals = [symbol for symbol in range(256) for _ in range(literal_counts[symbol])]
+    if len(lengths) != len(distances):
+        raise model.ModelError(f"{len(lengths)} length symbols for {len(distances)} distances")
+    rng.shuffle(literals)
+    if builder.produced == 0:
+        builder.literal(literals.pop())
+    while 285 in lengths and 0 in distances:
+        lengths.remove(285)
+        distances.remove(0)
+        builder.match(258, 1)
+    rng.shuffle(lengths)
+    rng.shuffle(distances)
+    order = literals + [None] * len(lengths)
+    rng.shuffle(order)
+    for literal in order:
+        if literal is not None:
+            builder.literal(literal)
+            continue
+        symbol = distances.pop()
+        builder.match(random_length(rng, lengths.pop()),
+                      random_distance(rng, symbol, builder.produced))
+
+
+def chain_counts(rng, total, slack, given=0):
+    """Counts in ascending order in which each count exceeds the sum of all but the last one
+    before it, so the tree is a chain. The given count (end-of-block's 1) comes first and is
+    left out."""
+    counts = [1, 1] if given else [1]
+    while True:
+        following = max(counts[-1], sum(counts[:-1]) + 1 + rng.randint(0, slack))
+        if sum(counts) + following > total + given:
+            return counts[1:] if given else counts
+        counts.append(following)
+
+
+def deep_histograms(rng, tokens, heavy):
+    """Chains of literal/length and distance counts over random symbols, the longest counts on
+    length symbols so that the distance chain can be as long. With heavy tokens of symbol 285 at
+    distance symbol 0 on top, the chains are shorter."""
+    chain = chain_counts(rng, tokens - heavy, rng.randint(0, 2), given=1)
+    chain[-1] += tokens - heavy - sum(chain)
+    lengths = rng.randint(6, 8)
+    symbols = rng.sample(range(256), len(chain) - lengths)
+    symbols += rng.sample(range(257, 285), lengths - 1) + [285]
+    literal_counts = [0] * model.LITERAL_SYMBOLS
+    for symbol, count in zip(symbols, chain):
+        literal_counts[symbol] += count
+    literal_counts[285] += heavy
+
+    matches = sum(literal_counts[257:])
+    chain = chain_counts(rng, matches - heavy, rng.randint(0, 2))
+    chain[-1] += matches - heavy - sum(chain)
+    symbols = rng.sample(range(1, model.DISTANCE_SYMBOLS), len(chain) - 1) + [0]
+    distance_counts = [0] * model.DISTANCE_SYMBOLS
+    for symbol, count in zip(symbols, chain):
+        distance_counts[symbol] += count
+    distance_counts[0] += heavy
+    return literal_counts, distance_counts
+
+
+def deep_block(rng, tokens, heavy, wanted):
+    """Histograms drawn until the block's codes pass the wanted test."""
+    while True:
+        literal_counts, distance_counts = deep_histograms(rng, tokens, heavy)
+        if not literal_counts[285] or not distance_counts[0]:
+            continue
+        codes = block_codes(literal_counts, distance_counts)
+        if wanted(*codes):
+            return literal_counts, distance_counts
+
+
+def block_codes(literal_counts, distance_counts):
+    """Literal/length, distance and code-length codes of a block with these counts."""
+    counts = list(literal_counts)
+    counts[model.END_OF_BLOCK] += 1
+    literal_code = model.build_code(counts, model.LITERAL_LIMIT)
+    distance_code = model.build_code(distance_counts, model.DISTANCE_LIMIT)
+    hlit = model.alphabet_size(literal_code.lengths, 257)
+    hdist = model.alphabet_size(distance_code.lengths, 1)
+    runs = model.run_length_code(literal_code.lengths[:hlit])
+    runs += model.run_length_code(distance_code.lengths[:hdist])
+    run_counts = [0] * model.CODE_LENGTH_SYMBOLS
+    for symbol, _ in runs:
+        run_counts[symbol] += 1
+    return literal_code, distance_code, model.build_code(run_counts, model.CODE_LENGTH_LIMIT)
+
+
+# Both codes at the length limit, then code-length symbol 13 with a code of even length, which
+# no other case has
+DEEP_WANTED = (
+    lambda literal, distance, lengths: max(literal.lengths) == 15 and max(distance.lengths) == 15,
+    lambda literal, distance, lengths: lengths.lengths[13] == 4 and lengths.codes[13],
+)
+
+
+def deep_codes(rng):
+    builder = StreamBuilder()
+    for number, wanted in enumerate(DEEP_WANTED):
+        heavy = rng.choice((0, 600, 1200))
+        literal_counts, distance_counts = deep_block(rng, model.BLOCK_TOKENS, heavy, wanted)
+        histogram_tokens(builder, rng, literal_counts, distance_counts)
+    builder.end()
+    return builder.tokens
+
+
 # BIST pauses
 
 def bist_traffic(rng):
@@ -408,6 +523,7 @@ CASES = {
     "sparse": sparse,
     "neighbours": neighbours,
     "wide_codes": wide_codes,
+    "deep_codes": deep_codes,
     "bist_traffic": bist_traffic,
     "after_reset": after_reset,
 }
