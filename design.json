@@ -96,7 +96,8 @@
       "+test=registers",
       "+test=resets",
       "+test=bist",
-      "+test=tap"
+      "+test=tap",
+      "+test=datapath"
     ]
   },
   "spec": "doc/spec.rst",

@@ -469,6 +469,39 @@ def deep_codes(rng):
     return builder.tokens
 
 
+# Block edges
+
+EDGE_SHORT = 700
+
+
+def block_edges(rng):
+    """Full blocks of every symbol, each followed by a short block that closes while the full
+    block's header is being built. A one-token stream in the middle moves the full blocks onto
+    the other two descriptor slots."""
+    builder = StreamBuilder()
+    for number in range(4):
+        if number == 2:
+            builder.literal(rng.randrange(256))
+            builder.end()
+        workload_block(builder, rng, model.BLOCK_TOKENS)
+        random_tokens(builder, rng, EDGE_SHORT, 0.4)
+        builder.end()
+    return builder.tokens
+
+
+# Short streams, two of them back to back on an idle encoder first, then sizes that end a block
+# in every slot of a ring word with either lane taking end-of-block
+SHORT_SIZES = (1, 1, 2, 3, 1, 9, 4, 5, 1, 6, 7, 8, 11, 16, 13, 2, 1, 15, 10, 17, 12, 14)
+
+
+def short_runs(rng):
+    builder = StreamBuilder()
+    for size in SHORT_SIZES:
+        random_tokens(builder, rng, size, 0.5)
+        builder.end()
+    return builder.tokens
+
+
 # BIST pauses
 
 def bist_traffic(rng):
@@ -524,6 +557,8 @@ CASES = {
     "neighbours": neighbours,
     "wide_codes": wide_codes,
     "deep_codes": deep_codes,
+    "block_edges": block_edges,
+    "short_runs": short_runs,
     "bist_traffic": bist_traffic,
     "after_reset": after_reset,
 }
@@ -546,6 +581,10 @@ def build_case(name):
         if average <= 32:
             raise model.ModelError(f"wide_codes stretches average {average:.1f} bits a token")
         figures["stretch bits per token"] = round(average, 1)
+    if name == "deep_codes":
+        for block, wanted in zip(result.blocks, DEEP_WANTED):
+            if not wanted(block.literal_code, block.distance_code, block.code_length_code):
+                raise model.ModelError(f"deep_codes block at token {block.first_token} lost its codes")
     return tokens, result, figures
 
 

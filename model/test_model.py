@@ -84,6 +84,14 @@ def test_repair_of_a_fibonacci_tree():
     assert code.lengths == [7, 7, 7, 7, 5, 4, 3, 2, 1]
 
 
+def test_chain_counts_give_a_chain():
+    rng = random.Random("chain")
+    counts = gen_cases.chain_counts(rng, 4096, 0, given=1)
+    code = model.build_code([1] + counts, 15)
+    assert sorted(code.depths) == sorted([len(counts)] + list(range(1, len(counts) + 1)))
+    assert max(code.lengths) == 15
+
+
 def test_lengths_are_depths_without_repair():
     rng = random.Random("depths")
     for _ in range(2000):

@@ -1005,6 +1005,52 @@ module dhe_tb;
     run_stream("after_reset", 0, 100);
   endtask
 
+  // HEADER_LAST of each block, read once the beat holding its header's end is taken. The next
+  // block's header can't end before this block's tokens have entered the packer at two a cycle,
+  // so a read acknowledged sooner than that returns this block's time.
+  task automatic check_each_header(input bit unstalled);
+    logic [31:0] value;
+    int header_taken;
+    for (int block = 0; block < u_streams.block_count; block++) begin
+      wait (u_streams.next_beat > u_streams.block_header_beat(block));
+      header_taken = u_streams.beat_cycle[u_streams.block_header_beat(block)];
+      u_cfg.read(REG_HEADER_LAST, value);
+      if (block + 1 < u_streams.block_count && u_streams.cycle - header_taken
+          >= (u_streams.block_last_token(block) - u_streams.block_first_token(block) + 1) / 2) begin
+        continue;
+      end
+      if ($isunknown(value) || value > u_streams.header_span(block)
+          || (unstalled && int'(value) < u_streams.header_latency(block) - HEADER_WAIT)) begin
+        error($sformatf("case %s: HEADER_LAST %0d for block %0d, whose span is %0d and latency at the ports %0d",
+                        u_streams.case_name, value, block, u_streams.header_span(block),
+                        u_streams.header_latency(block)));
+      end
+    end
+  endtask
+
+  task automatic run_datapath();
+    run_stream("deep_codes", 0, 100);
+
+    clear_counters();
+    start_case("block_edges", 0, 100);
+    fork
+      finish_case();
+      check_each_header(1'b1);
+    join
+    check_unstalled_case();
+    check_counters("block_edges", u_streams.block_count);
+
+    clear_counters();
+    run_stream("short_runs", 0, 100);
+    clear_counters();
+    start_case("short_runs", 0, 35);
+    fork
+      finish_case();
+      check_each_header(1'b0);
+    join
+    check_counters("short_runs with back-pressure", u_streams.block_count);
+  endtask
+
   // Run selection
   initial begin
     string test;
@@ -1029,6 +1075,7 @@ module dhe_tb;
       "resets": run_resets();
       "bist": run_bist_tests();
       "tap": run_tap();
+      "datapath": run_datapath();
       default: fatal($sformatf("no run named '%s'", test));
     endcase
     $display("FIGURE cycles %0d", u_streams.cycle);
