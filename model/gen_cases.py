@@ -502,6 +502,22 @@ def short_runs(rng):
     return builder.tokens
 
 
+# Streams of odd length whose tokens code to about 35 bits each, so that under back-pressure the
+# next block's header waits while lane 1 takes the end-of-block code
+
+def wide_runs(rng):
+    builder = StreamBuilder()
+    for _ in range(20):
+        builder.literal(rng.randrange(256))
+        for _ in range(128):
+            builder.match(258, 1)
+        for _ in range(2 * rng.randint(250, 450) - 128):
+            length = random_length(rng, rng.choice(WIDE_LENGTHS))
+            builder.match(length, random_distance(rng, rng.choice(WIDE_DISTANCES), builder.produced))
+        builder.end()
+    return builder.tokens
+
+
 # BIST pauses
 
 def bist_traffic(rng):
@@ -559,6 +575,7 @@ CASES = {
     "deep_codes": deep_codes,
     "block_edges": block_edges,
     "short_runs": short_runs,
+    "wide_runs": wide_runs,
     "bist_traffic": bist_traffic,
     "after_reset": after_reset,
 }

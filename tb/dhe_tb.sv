@@ -1043,12 +1043,12 @@ module dhe_tb;
     clear_counters();
     run_stream("short_runs", 0, 100);
     clear_counters();
-    start_case("short_runs", 0, 35);
+    start_case("wide_runs", 0, 35);
     fork
       finish_case();
       check_each_header(1'b0);
     join
-    check_counters("short_runs with back-pressure", u_streams.block_count);
+    check_counters("wide_runs", u_streams.block_count);
   endtask
 
   // Run selection
