@@ -518,6 +518,28 @@ def wide_runs(rng):
     return builder.tokens
 
 
+# Ring words
+
+def ring_words(rng):
+    """Full blocks of literals over alphabets of random size, so that their headers take different
+    times, each followed by three blocks of 8k + 1 tokens. The last two words of such a block reach
+    the ring on consecutive cycles, and while a full block is coded at two tokens a cycle the second
+    of them can hold back the read of the next word for the lanes by one cycle."""
+    builder = StreamBuilder()
+    for _ in range(RING_GROUPS):
+        alphabet = rng.randint(8, 250)
+        for _ in range(model.BLOCK_TOKENS):
+            builder.literal(rng.randrange(alphabet))
+        builder.end()
+        for _ in range(3):
+            random_tokens(builder, rng, 8 * rng.randint(40, 80) + 1, 0.3)
+            builder.end()
+    return builder.tokens
+
+
+RING_GROUPS = 3
+
+
 # BIST pauses
 
 def bist_traffic(rng):
@@ -565,6 +587,10 @@ def after_reset(rng):
     return builder.tokens
 
 
+# Named seeds of cases whose timing matters. Of these draws of ring_words, the fifth is the first whose
+# held-back read falls on the second word of the lanes' buffer.
+CASE_SEEDS = {"ring_words": "dhe-ring_words-5"}
+
 CASES = {
     "workload": workload,
     "random": random_case,
@@ -576,6 +602,7 @@ CASES = {
     "block_edges": block_edges,
     "short_runs": short_runs,
     "wide_runs": wide_runs,
+    "ring_words": ring_words,
     "bist_traffic": bist_traffic,
     "after_reset": after_reset,
 }
@@ -583,7 +610,7 @@ CASES = {
 
 def build_case(name):
     """Tokens and model result of one case, after its checks."""
-    rng = random.Random(f"dhe-{name}")
+    rng = random.Random(CASE_SEEDS.get(name, f"dhe-{name}"))
     tokens = CASES[name](rng)
     result = model.encode_case(tokens)
     model.check_decode(tokens, result.beats)

@@ -1049,6 +1049,9 @@ module dhe_tb;
       check_each_header(1'b0);
     join
     check_counters("wide_runs", u_streams.block_count);
+
+    clear_counters();
+    run_stream("ring_words", 0, 100);
   endtask
 
   // Run selection
