@@ -1028,7 +1028,11 @@ module dhe_tb;
     end
   endtask
 
+  // ring_words goes first, because its timing is worked out from the ring's state after reset.
   task automatic run_datapath();
+    run_stream("ring_words", 0, 100);
+
+    clear_counters();
     run_stream("deep_codes", 0, 100);
 
     clear_counters();
@@ -1049,9 +1053,6 @@ module dhe_tb;
       check_each_header(1'b0);
     join
     check_counters("wide_runs", u_streams.block_count);
-
-    clear_counters();
-    run_stream("ring_words", 0, 100);
   endtask
 
   // Run selection
