@@ -540,6 +540,23 @@ def ring_words(rng):
 RING_GROUPS = 3
 
 
+# Repeated blocks
+
+REPEAT_BLOCKS = 8
+REPEAT_TOKENS = 300
+
+
+def repeat_blocks(rng):
+    """One stream played eight times, so that the blocks take every descriptor slot and both
+    histograms twice. The pause marker on each stream's last token lets the bench wait for an
+    idle encoder before the next copy."""
+    builder = StreamBuilder()
+    random_tokens(builder, rng, REPEAT_TOKENS, 0.4)
+    builder.end()
+    builder.pause()
+    return builder.tokens * REPEAT_BLOCKS
+
+
 # BIST pauses
 
 def bist_traffic(rng):
@@ -603,6 +620,7 @@ CASES = {
     "short_runs": short_runs,
     "wide_runs": wide_runs,
     "ring_words": ring_words,
+    "repeat_blocks": repeat_blocks,
     "bist_traffic": bist_traffic,
     "after_reset": after_reset,
 }
