@@ -1157,6 +1157,44 @@ module dhe_tb;
     end
   endtask
 
+  // Copies of one stream, each offered once the encoder is idle again with the output never
+  // stalled. The header time then depends on the block alone, so every copy must report the first
+  // one's HEADER_LAST, whichever descriptor slot and histogram it takes.
+  task automatic check_repeated_headers();
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [31:0] first;
+    int polls;
+    for (int block = 0; block < u_streams.block_count; block++) begin
+      wait (u_streams.paused && u_streams.next_beat > u_streams.block_end_beat(block));
+      polls = 0;
+      do begin
+        u_cfg.read(REG_STATUS, status);
+        polls++;
+      end while (status !== STATUS_IDLE && polls < HELD_POLLS);
+      if (status !== STATUS_IDLE) begin
+        error($sformatf("case %s: STATUS %h after every beat of block %0d was taken", u_streams.case_name,
+                        status, block));
+      end
+
+      u_cfg.read(REG_HEADER_LAST, value);
+      if ($isunknown(value) || value > u_streams.header_span(block)
+          || int'(value) < u_streams.header_latency(block) - HEADER_WAIT) begin
+        error($sformatf("case %s: HEADER_LAST %0d for block %0d, whose span is %0d and latency at the ports %0d",
+                        u_streams.case_name, value, block, u_streams.header_span(block),
+                        u_streams.header_latency(block)));
+      end
+      if (block == 0) begin
+        first = value;
+      end else if (value !== first) begin
+        error($sformatf("case %s: HEADER_LAST %0d for block %0d, a copy of block 0 that read %0d",
+                        u_streams.case_name, value, block, first));
+      end
+      u_streams.paused = 1'b0;
+    end
+    $display("case %s: HEADER_LAST of block 0 is %0d", u_streams.case_name, first);
+  endtask
+
   // ring_words goes first, because its timing is worked out from the ring's state after reset.
   task automatic run_datapath();
     run_stream("ring_words", 0, 100);
@@ -1182,6 +1220,15 @@ module dhe_tb;
       check_each_header(1'b0);
     join
     check_counters("wide_runs", u_streams.block_count);
+
+    clear_counters();
+    start_case("repeat_blocks", 0, 100);
+    fork
+      finish_case();
+      check_repeated_headers();
+    join
+    u_streams.check_headers();
+    check_counters("repeat_blocks", u_streams.block_count);
   endtask
 
   // Run selection
