@@ -84,12 +84,13 @@ Index     Name              Kind  Contents
 0x09      HEADER_MAX        RO    largest header time since the last clear
 ========  ================  ====  =============================================================
 
-The counters at 0x04 to 0x07 wrap at 2^32. The header time is counted inside the block, from the
-later of the block's last token being taken and the previous block's end-of-block code entering the
-packer, to the header's last bits entering the packer. It differs from the header latency at the
-ports where bits wait in the packer for a full beat. ``idle`` is 1 when no token is held, no block is in
-flight and the packer holds no full beat. ``clearing`` is 1 while the histograms are cleared after a
-reset or a BIST run. ``bist_hold`` is 1 while a BIST run holds the token port.
+The counters at 0x04 to 0x07 wrap at 2^32. The header time is counted inside the block, from the later
+of the block's last token being taken and the previous block's end-of-block code entering the packer, to
+the header's last bits entering the packer. It differs from the header latency at the ports where bits
+wait in the packer for a full beat. For a block that is offered to an idle encoder, with the output
+never stalled, the header time depends only on the block. ``idle`` is 1 when no token is held, no block
+is in flight and the packer holds no full beat. ``clearing`` is 1 while the histograms are cleared after
+a reset or a BIST run. ``bist_hold`` is 1 while a BIST run holds the token port.
 
 Requests that meet on one register resolve as follows:
 
