@@ -6,7 +6,8 @@ The accelerator places ``dhe`` sixteen times, each instance after the LZ77 match
 Deflate engine. This page collects what the accelerator's integration must do for the block to work
 as specified. Ports and registers are in *Ports, registers and test*, and every figure below comes
 from the layout of run r09 unless another run is named. The release run r10 rebuilt that layout
-from a clean checkout, byte for byte in its DEF, and read the same figures.
+from a clean checkout, byte for byte in its DEF, and read the same figures. The supply section
+gives the bump pattern and drop of run r12, whose layout has not yet been through the views' checks.
 
 Outline and placement
 =====================
@@ -60,11 +61,14 @@ an M9 strap segment of its own net centred under it, which is a pin of the abstr
 other net would short the two supplies at that segment. M8 carries 2.0 um straps in pairs every 6 um.
 
 The specification allows 3% of static drop per rail at 1.25 times the heavier of the two loads, and
-the drops of the block and the accelerator add. The block's own drop, from its bumps to its cells,
-is at most 1.81% (VSS, workload) at the load itself, 2.26% at 1.25 times it. That leaves 0.74% of
-the supply for the accelerator's part, from the supply to the bumps. These figures rest on the
-specification's SRAM powers and the typical-only SRAM views, so they are estimates. The IR report of
-the hand-off views gives each load, net and worst instance.
+the drops of the block and the accelerator add. At the specification's SRAM powers the block's own
+drop, from its bumps to its cells, is at most 1.68% (VSS, BIST on all SRAMs) at the load itself,
+2.10% at 1.25 times it, which leaves 0.90% of the supply for the accelerator's part from the supply
+to the bumps. Sign-off counts the 256x64 SRAMs and the register files at their views' 2.4 and 4.7 mW,
+above the specification's 1.5 mW, and at that load reads 2.05% (VDD, workload), 2.56% at 1.25
+times, which leaves 0.44%. The project's own solve at that load reads 2.17%. All these figures come
+from run r12, rest on the typical-only SRAM views and are estimates. The IR report of the hand-off
+views gives the three solves, each net's worst instances and drop maps.
 
 Clocks
 ======

@@ -361,8 +361,8 @@ with a 2 um gap midway to the next row (35.8 and 135.8 um up), and the segment u
 the bump's net, with its V8 cuts on that net's M8 straps. Every bump then lands on a strap of its own
 net, all other straps run the full height, and the M9 pins of the abstract follow the segments.
 Cutting every strap at those two lines instead, so that whole rows of bumps changed nets, took away
-the vertical path on M9 between the rows and raised sign-off's VDD drop at the north-west register
-files from 2.1% to 2.6% (run r11). Below them the core has M1 and M2 rails, M5 straps every
+the vertical path on M9 between the rows and raised the VDD drop at the north-west register files
+from 2.1% to 2.6% in a solve at sign-off's SRAM load (run r11). Below them the core has M1 and M2 rails, M5 straps every
 10.8 um, 0.544 um M6 straps every 5.4 um and M7 every 10.8 um.
 
 Every row, and so every stretch of rail between two macros or beside the keep-out, must pass under
@@ -378,10 +378,10 @@ macro has its own M5, M6 and M7 straps over its M4 supply pins, joined to the co
 on M5 and M6 and 5.4 um on M7 over the SRAMs, every 1.6, 2.0 and 2.7 um over the register files.
 The north-west corner holds both histogram register files, and its corner bump is VSS, so VDD drops
 most there, in the channel between the two. At the specification's SRAM powers the worst drop is
-1.40% (VSS) for the workload and for BIST on all SRAMs, and 1.29% and 1.27% on VDD (run r11), against
-2.4%. At the SRAM powers that sign-off counts (the register files and 256x64 SRAMs at their views'
-4.7 and 2.4 mW) the same solve gives 2.11% on VDD and 1.49% on VSS. These figures rest on the
-typical-only SRAM views and are estimates.
+1.67% (VSS) for the workload and 1.68% for BIST on all SRAMs, and 1.34% and 1.32% on VDD (run r12),
+against 2.4%. At the SRAM powers that sign-off counts (the register files and 256x64 SRAMs at their
+views' 4.7 and 2.4 mW) the same solve gives 2.17% on VDD and 1.72% on VSS, and sign-off's own check
+2.05% and 1.69%. These figures rest on the typical-only SRAM views and are estimates.
 
 Clocks, resets and modes
 ========================

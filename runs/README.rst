@@ -139,3 +139,34 @@ path is an estimate. Placement runs use placement parasitics and ideal clocks.
      - 0 (router); sign-off DRC passes
      - the layout of r09, byte for byte in its DEF
      - `r10_release.rst <r10_release.rst>`_
+   * - r11
+     - ``d4d4389``
+     - GDS, own checks, whole sign-off stopped after 72 min (every check reached passed; IR 1.93% / 1.54%)
+     - +74 / +74 (flow, extracted)
+     - 0 / 0
+     - +6.6 ps at FF (flow)
+     - 0
+     - 0 (router); sign-off DRC passes
+     - as r09; bumps of both nets in every column, M9 islands
+     - `r11_bump_islands.rst <r11_bump_islands.rst>`_
+   * - s03
+     - ``298b90e`` and ``f2e56be``
+     - mutant draws: default and seeds 7, 11, 13 before and after the new checks, seeds 17 and 19 after
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `s03_mutant_draws.rst <s03_mutant_draws.rst>`_
+   * - r12
+     - ``f2e56be``
+     - GDS, own checks, whole sign-off with record (SIGNOFF PASS)
+     - +71.5 / +71.5 (flow, extracted); +63.5 (sign-off)
+     - 0 / 0
+     - +7.3 ps at FF (flow); +7.3 ps (sign-off)
+     - 0
+     - 0 (router); sign-off DRC passes
+     - 89,979 synthesized, 104,909 besides taps and fillers (sign-off)
+     - `r12_register_port.rst <r12_register_port.rst>`_
+

@@ -4,16 +4,17 @@ dhe,bench_header_cycles,1573
 dhe,bench_steady_from_ns,260.8
 dhe,bench_steady_to_ns,34396.5
 dhe,bench_tokens_per_cycle,1
-dhe,cell_area_um2,15926.6
+dhe,cell_area_um2,15939.3
 dhe,core_area_um2,56632
 dhe,die_area_um2,58893.1
 dhe,excepted_endpoints,3984
 dhe,exceptions,11
-dhe,hold_slack_ns,0.007004
+dhe,hold_slack_ns,0.007284
 dhe,max_delays_ns,31.176
 dhe,multicycles,31
 dhe,period_ns,1.176
-dhe,setup_slack_ns,0.084452
-dhe,synth_cells,90274
-dhe,timed_endpoints,173017
-dhe,wire_length_um,879589
+dhe,power_mw,56.6928
+dhe,setup_slack_ns,0.063481
+dhe,synth_cells,89979
+dhe,timed_endpoints,173025
+dhe,wire_length_um,862369

@@ -9,73 +9,74 @@ ports and registers are in [doc/interface.rst](doc/interface.rst).
 
 <img src="runs/dhe_routed.png" width="600" alt="Routed dhe, signal layers M2 to M7">
 
-The picture shows the signal layers of the release layout (run r10, the same layout as r09): the
-four token SRAMs around the keep-out (the empty square), the histogram and code-table register files
-at the west and east edges and the workspace SRAMs on the south edge.
+The picture shows the signal layers of the layout of run r12: the four token SRAMs around the
+keep-out (the empty square), the histogram and code-table register files at the west and east edges
+and the workspace SRAMs on the south edge.
 
-## Release 1.0 and its verdict
+## Releases
 
-Release 1.0 is tagged `v1.0`. Its design, constraints, flow and checks are those of commit `055a9f9`,
-which the release run r10 built and judged: a whole `make signoff` from a clean checkout with an
-empty build folder (layout, the project's checks, the hand-off views and the whole sign-off run). The
-commits after `055a9f9` up to the tag change only documents and records: this README, the integration
-notes and `runs/`.
+Releases are named by their commit.
 
-The block is **not signed off**. The release run ended with SIGNOFF OPEN: 27 checks passed, five had
-nothing to judge (frozen, antenna, rebuilt, levels, faults), and only power and IR drop are open.
-Both stand in [signoff/pending](signoff/pending) as faults of the command: its power check refuses
-the specification's SRAM power entries below zero (the 256x64 SRAMs' and the register files' 1.5 mW
-less the views' own 2.4 and 4.7 mW) and ends before any figure, so sign-off solves no power and no
-drop. The project's own checks stand in: at the specification's SRAM powers the worst static drop is
-1.81% (VSS, workload) against 2.4%.
+| Release | Commit | Verdict | What changed |
+|---|---|---|---|
+| 1.0 | `055a9f9`, record `298b90e` | SIGNOFF OPEN: power and IR drop open (release run r10) | first release |
+| 1.1 | not yet built | the release run, a whole `make signoff` from a clean checkout, has not been made | the bump pattern and the limits' SRAM power entries (r11), the register port fix and the stronger bench (r12, s03) |
+
+The power and IR rows that kept 1.0 open were listed as faults of the sign-off command. Their cause
+was the limits' SRAM power entries below zero, which the power check does not take, as its help
+states. The corrected limits give entries above zero, and with them both checks run (run r11).
+
+## Verdict of the present design
+
+The layout of commit `f2e56be` (run r12) ends a whole sign-off run with **SIGNOFF PASS**: 28
+checks passed and six had nothing to judge (frozen, antenna, rebuilt, levels, faults, and the record,
+which this run wrote to [runs/signoff.csv](runs/signoff.csv)). The commits after `f2e56be` change
+only documents and records. The project's checks (`make signoff-checks`)
+passed on the same layout. This run was made from the development build folder, not from a clean
+checkout, so it is not a release: release 1.1 is the first whole `make signoff` from a clean
+checkout of a commit at or after this one, which is still to be made.
 
 ## Targets and results
 
-Figures from the release run r10 (commit `055a9f9`, the RTL of `13818cd`), which rebuilt the layout
-of r09, byte for byte in its DEF. Figures without a sign-off check come from the flow and the project's own checks
-in the same run. Timing, power and IR drop rest on the typical-only SRAM views, so those figures are
-estimates.
+Figures from run r12 (commit `f2e56be`, the RTL of `c80b945`): the layout from synthesis, the
+project's checks and a whole sign-off run with `--record`, from the development build folder.
+Figures without a sign-off check come from the flow and the project's own checks on the same layout.
+Timing, power and IR drop rest on the typical-only SRAM views, so those figures are estimates.
 
 | Target | Specification | Measured | Judged by |
 |---|---|---|---|
-| Setup at SS, func and bist, 850 MHz | slack >= 0 | +84.5 ps (78 of 78 items) | sign-off |
-| Hold at SS and FF, all modes | slack >= 0 | +7.0 ps at FF | sign-off |
-| Clock slew at register pins | <= 60 ps at TT | 42.45 ps (44 of 44 items) | sign-off |
+| Setup at SS, func and bist, 850 MHz | slack >= 0 | +63.5 ps (78 of 78 items) | sign-off |
+| Hold at SS and FF, all modes | slack >= 0 | +7.3 ps at FF | sign-off |
+| Clock slew at register pins | <= 60 ps at TT | 43.9 ps (44 of 44 items) | sign-off |
 | Slew, capacitance | Liberty limits | 25 of 25 items | sign-off |
 | Token rate, sustained workload | 1.0 token/cycle | 1.0 | sign-off |
 | Header latency | <= 2,048 cycles | 1,573 (worst workload block) | sign-off |
-| Gate-level bench, BIST read through the TAP included | every run passes | 22 of 22 items on both netlists | sign-off |
+| Gate-level bench, BIST read through the TAP included | every run passes | 24 of 24 items on both netlists | sign-off |
 | BIST procedure and sixteen-instance TAP chain on the final netlist | pass | pass, with and without a failing SRAM | own check |
-| Size | about 50,000 cells planned (limit 100,000) | 90,274 synthesized, 104,873 placed besides taps and fillers, SRAMs not counted | sign-off |
+| Size | about 50,000 cells planned (limit 100,000) | 89,979 synthesized, 104,909 placed besides taps and fillers, SRAMs not counted | sign-off |
 | SRAMs | 10 | 10 | sign-off |
 | Outline | 2:1, die 58,700 to 59,100 um2 | 343.2 x 171.6 um die, 58,893 um2 | sign-off |
 | Utilization | 53% of the core less the keep-out | 53.3% (own check); 52.7% of the whole core (sign-off's figure) | own check |
-| SLVT share | <= 32% of cells | 1.4% (1,510 of 104,873) | own check |
+| SLVT share | <= 32% of cells | 3.2% (3,318 of 104,909) | own check |
 | Scan | 24 chains within 2% | 24 chains of 866 or 867 flops, 8 lockup latches; shift simulation of the final netlist passes | own check |
 | Routing | signals M1 to M7 | M2 to M7, no marker | sign-off |
-| Static IR drop, workload | <= 2.4% at SS | 1.81% VSS, 0.86% VDD at the specification's SRAM powers | own check; open in sign-off |
-| Static IR drop, BIST on all SRAMs | <= 2.4% at SS | 1.79% VSS, 0.88% VDD; BIST draws 44.2 mW against the workload's 50.3 mW | own check; open in sign-off |
+| Power, workload | (none) | 56.69 mW at SS, SRAMs at the views' power plus the limits' entries | sign-off |
+| Static IR drop at sign-off's SRAM load | <= 2.4% at SS | 2.05% VDD, 1.69% VSS (5 of 5 and 2 of 2 items) | sign-off |
+| Static IR drop, workload, specification's SRAM powers | <= 2.4% at SS | 1.67% VSS, 1.34% VDD | own check |
+| Static IR drop, BIST on all SRAMs | <= 2.4% at SS | 1.68% VSS, 1.32% VDD; BIST draws 44.3 mW against the workload's 50.4 mW | own check |
 | Clock-domain crossings | every one named | 16 of 16 items | sign-off |
-| Coverage | 90% lines and branches | 99.5% lines, 99.0% branches | sign-off |
-| Mutants | 85% of 30, 70% of 20 control | 29 of 30 and 19 of 20 caught | sign-off |
+| Coverage | 90% lines and branches | 99.5% lines, 99.2% branches | sign-off |
+| Mutants | 85% of 30, 70% of 20 control | 29 of 30 and 19 of 20 caught (default draw); seeds 7, 11, 13, 17 and 19 pass too | sign-off |
 | Equivalence, final netlist to RTL | proved | 6 of 6 items; rtl proof 6 of 6 | sign-off |
-| DRC, LVS | clean | both pass (DRC on 126 of the die's 630 windows that the check draws) | sign-off |
-| Timing models against the block | within 5 ps on every port | worst 4.58 ps (scan_out[8] setup at SS, with drivers) | own check |
+| DRC, LVS | clean | both pass (DRC on 126 of the die's 630 windows, and on two other draws) | sign-off |
+| Timing models against the block | within 5 ps on every port | not yet built on this layout (4.58 ps on r09) | own check |
 
-## Release 1.0
-
-What 1.0 contains:
-- the RTL, frozen at `13818cd`, with its testbench, TAP chain bench, reference model and cases;
-- constraints for the four modes (func, bist, shift, capture) and the flow from synthesis to GDS on
-  the fixed 343.2 x 171.6 um outline, with the records of every run that decided something in
-  [runs/](runs/README.rst);
-- the hand-off views below, the integration notes ([doc/integration.rst](doc/integration.rst)) and
-  the test description ([doc/test.rst](doc/test.rst)).
+## Hand-off views
 
 The hand-off views are built, not committed: `make views` brings the layout up to date and writes and
 checks every view in `build/views/`. From a clean checkout on 15 cores, `make signoff` ran the layout
 (16 minutes), the project's checks (11 minutes), the views (5 minutes) and the whole sign-off run
-(1 h 28 min), 2 h 1 min in all (run r10):
+(1 h 28 min), 2 h 1 min in all (release run r10):
 
 | File | Contents |
 |---|---|
@@ -87,65 +88,75 @@ checks every view in `build/views/`. From a clean checkout on 15 cores, `make si
 | `dhe_MODE.sdc` | standalone constraints of each mode |
 | `dhe_scan_cells.csv`, `dhe_scan.stil`, `dhe_scan.def` | scan chains in shift order, as STIL structures and as a DEF SCANCHAINS section |
 | `dhe.bsdl`, `dhe_bist_*.svf` | TAP instructions and registers, and BIST procedures with the expected results of a good die and of one failing SRAM |
-| `dhe_ir.rst`, `dhe_ir.png` | IR drop report of both loads with the drop map |
+| `dhe_ir.rst`, `dhe_ir.png` | IR drop report of both loads and of the workload at sign-off's SRAM powers, with their drop maps |
 
-Known limitations:
-- Power and IR drop are not judged by sign-off (above); the project's checks stand in.
+## Known limitations
+
 - Every timing, power and drop figure through an SRAM is an estimate: the kit's SRAM views are
-  typical only, and their power is the specification's assumption.
+  typical only, and their power is either the specification's assumption or, in sign-off, the
+  views' clock-pin figure, which is above the specification's 1.5 mW for the 256x64 SRAMs and the
+  register files.
 - The block is about twice the planned 50,000 cells, most of it flops in the header builder and the
   sorter's merge queues; the specification states the measured count and why.
-- Two mutants survive that no port can show (runs s02, r05, r09, r10).
-- Sign-off's DRC draws 126 of the die's 630 windows.
+- Mutants that survive: the default draw leaves two that no port can show, and the other draws read
+  (seeds 7, 11, 13, 17 and 19) pass both bars with survivors whose reasons are listed in
+  [runs/s03_mutant_draws.rst](runs/s03_mutant_draws.rst). Two of those (seed 17) call for bench
+  tests that are not yet written: `cfg_ack` with `clk` stopped across `cfg_rst_n`, and a BIST
+  request raised again while an aborted run winds down.
+- Sign-off's DRC draws 126 of the die's 630 windows; two other draws (`--seed 3` and `--seed 5`) on
+  the r12 layout found no marker (run r12).
 - The BSDL has not been read by a BSDL parser, nor the STIL by an ATPG tool. The SVF procedures wait
   a fixed time and do not poll, so they assume an idle encoder.
-- Hold inside the block has 7.0 ps of margin at FF; the accelerator's flat timing may read a few
+- Hold inside the block has about 7 ps of margin at FF; the accelerator's flat timing may read a few
   picoseconds less.
 - One SPEF serves both corners, because the kit's extraction rules hold one process model.
+- The hand-off views and the integration notes' model figures were last built and checked on the
+  layout of r09 (release run r10); the r12 layout has not yet been through `make views`, which the
+  release run of 1.1 makes.
 
 ## RTL freeze
 
-The RTL is frozen at commit `13818cd`. The runs of the layout called for one RTL change, the BIST
-write value (r06: BIST drew 53.2 mW against the workload's 49.9 mW), and call for no other. The outline
-was fixed at the freeze from the routed area of r08, 29,711 um2 of cells, taps and SRAMs: at 53% over
-the core less the 625 um2 keep-out, twice as wide as high, with 2.16 um margins, the die is
-343.2 x 171.6 um. Later RTL changes need a reason from a report, a review or a failing test.
+The RTL was frozen at commit `13818cd`, and two changes followed, each from a failing report or test:
+the BIST write value (r06: BIST drew 53.2 mW against the workload's 49.9 mW) and the register port
+(r12: a STATUS read that met the histogram clear at the end of a BIST run waited 19 `cfg_clk` cycles
+against the interface's 12). The outline was fixed at the freeze from the routed area of r08, 29,711
+um2 of cells, taps and SRAMs: at 53% over the core less the 625 um2 keep-out, twice as wide as high,
+with 2.16 um margins, the die is 343.2 x 171.6 um.
 
 ## Status
 
 Closed:
 - Specification, interface, unit boundaries, integration notes, test description and review table in
   `doc/`; Python reference model with the cases it generates in `tests/cases/`.
-- The whole RTL at full size; the testbench of eleven runs on RTL and netlists, and a sixteen-instance
+- The whole RTL at full size; the testbench of twelve runs on RTL and netlists, and a sixteen-instance
   TAP chain bench, which also runs on sixteen copies of the final netlist.
 - Constraints for the four modes; the flow from synthesis to GDS on the fixed outline: floorplan, scan
-  flops, power grid, placement, scan stitching, clock trees, repair, global and detailed routing, an
-  ECO stage on the extracted routed design, the final database, GDS and picture.
+  flops, power grid with bumps of both nets in every column, placement, scan stitching, clock trees,
+  repair, global and detailed routing, an ECO stage on the extracted routed design, the final
+  database, GDS and picture.
 - Hand-off views (`make views`): GDS, LEF, timing models of every mode at SS and FF, each checked
   against the block's own timing, SPEF, netlists with and without supplies, standalone SDC, the scan
   chain description (cell table, STIL-like structures, DEF SCANCHAINS), the TAP description and BIST
-  procedures, and the IR drop report with its map.
+  procedures, and the IR drop report with its map, now with a third solve at sign-off's SRAM powers.
 - The project's checks on the final design (`make signoff-checks`): floorplan and scan targets, scan
-  shift and four-state reset simulations, BIST power against the workload, the IR drop of both loads,
-  the scan description and the BIST procedures replayed on the final netlist.
-- Whole sign-off runs on r09, the first writing the record in `runs/signoff.csv` and the second
-  holding its figures to it: SIGNOFF OPEN, every check passed but power and IR drop, which the command
-  does not judge (below).
-- Release 1.0: the release run r10, a whole `make signoff` from a clean checkout of `055a9f9`, ended
-  with SIGNOFF OPEN and the figures above; every figure matches r09 and `runs/signoff.csv`
-  ([runs/r10_release.rst](runs/r10_release.rst)).
-- CI runs its six steps side by side: 14 min 31 s from a fresh clone of `48e206b`, 6 of 6 passed,
-  the longest step the source checks (14:31) beside the flow and the early run (1:41 and 10:31).
+  shift and four-state reset simulations, BIST power against the workload, the IR drop of both loads
+  and at sign-off's SRAM powers, the scan description and the BIST procedures replayed on the final
+  netlist. All passed on the r12 layout.
+- Power and IR drop in sign-off (r11): with the corrected limits both checks run, and the bump
+  pattern with both nets in every column brought the drop within the limit.
+- Mutant draws other than the default (s03): seeds 7, 11 and 13 now pass both bars, and seeds 17 and
+  19, read once after the new checks, pass too.
+- Release 1.0 (r10).
 
 Open (the list of sign-off misses is [signoff/pending](signoff/pending)):
-- Power and IR drop in sign-off: the command refuses the specification's SRAM power entries below zero
-  (the 256x64 SRAMs' and the register files' 1.5 mW less the views' own 2.4 and 4.7 mW), so it solves
-  no drop; sign-off 1.6d, tried again on the r09 layout before the release run, refused them the same
-  way. The project's check at the specification's SRAM powers stands in: 1.81% worst (VSS, workload)
-  against 2.4%.
+- Release 1.1: a whole `make signoff` from a clean checkout, with the hand-off views built and
+  checked on the r12 layout, and its figures held to the README, `runs/signoff.csv`, the
+  integration notes and the IR report. `signoff/pending` is empty.
+- Two bench tests that the survivors of draw 17 call for (`cfg_ack` with `clk` stopped across
+  `cfg_rst_n`; a BIST request raised again while an aborted run winds down), and the other
+  survivors listed in [runs/s03_mutant_draws.rst](runs/s03_mutant_draws.rst).
 - Size: about twice the planned 50,000 cells, most of it flops in the header builder and the sorter's
   merge queues; the specification states the measured count and why.
-- Two surviving mutants that no port can show (runs s02, r05, r09, r10).
 
 Flat timing across a hierarchy does not arise: `dhe` is implemented as one level.
 
@@ -172,8 +183,9 @@ after a failed flow is not run and counts as failed. Each step writes its output
 `build/ci/STEP.log`, and at the end the logs are printed in step order, followed by a table of results
 and times and a line that counts the steps passed and failed. CI is sized for 15 cores and 47 GB: the
 source checks run with 4 sign-off jobs (`SOURCES_JOBS`), the early run with 12 (`EARLY_JOBS`), and the
-flow and the equivalence proof take `THREADS` from `flow/config.mk`. From a fresh clone of `48e206b`
-it took 14 min 31 s.
+flow and the equivalence proof take `THREADS` from `flow/config.mk`. From a fresh clone of `f2e56be`
+it took 15 min 20 s, 6 of 6 passed, the longest step the source checks (15:20) beside the early run
+(10:10).
 Other targets:
 
 | Target | What it does |
