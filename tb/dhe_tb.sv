@@ -16,6 +16,10 @@ module dhe_tb;
   localparam int TAP_BITS = 2048;
   localparam int WORD_TOKENS = 8;
 
+  // cfg_clk cycles that clk stays stopped after cfg_rst_n is released, past the front end's reset
+  // and acknowledge synchronizers
+  localparam int CFG_STOPPED_CYCLES = 10;
+
   // The header's last bits can wait in the packer for the block's code tables and for a full beat,
   // so the latency at the ports may exceed the header time counted inside by up to this much.
   localparam int HEADER_WAIT = 256;
@@ -157,9 +161,13 @@ module dhe_tb;
     .tdo_en (tdo_en)
   );
 
-  // Encoder clock with a sampling strobe just ahead of each rising edge
+  // Encoder clock with a sampling strobe just ahead of each rising edge. Clearing clk_enable
+  // leaves out whole pulses, strobe included, so clk stops low and restarts in its old phase.
+  bit clk_enable = 1'b1;
+
   initial begin
     real period;
+    bit pulse;
     period = 1.176;
     void'($value$plusargs("period_ns=%f", period));
     if (period < 0.2) begin
@@ -169,9 +177,11 @@ module dhe_tb;
     sample = 1'b0;
     #(0.31);
     forever begin
-      #(period / 2.0 - SAMPLE_LEAD) sample = 1'b1;
+      #(period / 2.0 - SAMPLE_LEAD);
+      pulse = clk_enable;
+      sample = pulse;
       #(SAMPLE_LEAD);
-      clk = 1'b1;
+      clk = pulse;
       sample = 1'b0;
       #(period / 2.0) clk = 1'b0;
     end
@@ -813,7 +823,7 @@ module dhe_tb;
         u_cfg.abort = 1'b1;
       end
     join
-    cfg_reset_tail('{32'h5eed_0002, 32'h5eed_0003}, "cfg_rst_n before cfg_ack");
+    cfg_reset_tail('{32'h5eed_0002, 32'h5eed_0003}, 0, "cfg_rst_n before cfg_ack");
 
     // cfg_rst_n after the acknowledge, before it falls
     fork
@@ -826,7 +836,7 @@ module dhe_tb;
         u_cfg.abort = 1'b1;
       end
     join
-    cfg_reset_tail('{32'h5eed_0004, 32'h5eed_0004}, "cfg_rst_n after cfg_ack");
+    cfg_reset_tail('{32'h5eed_0004, 32'h5eed_0004}, 0, "cfg_rst_n after cfg_ack");
     finish_case();
     check_unstalled_case();
     check_counters("after cfg_rst_n", 2 * u_streams.block_count);
@@ -844,10 +854,33 @@ module dhe_tb;
     finish_case();
     check_unstalled_case();
     check_counters("after trst_n", 3 * u_streams.block_count);
+
+    // cfg_rst_n after cfg_ack with clk stopped, in traffic
+    start_case("after_reset", 0, 100);
+    wait (u_streams.next_token >= 200);
+    fork
+      u_cfg.access(1'b1, REG_SCRATCH, 32'h5eed_0005, 12, value, done);
+      begin
+        @(posedge cfg_ack);
+        clk_enable = 1'b0;
+        @(negedge cfg_clk);
+        #(1.0);
+        cfg_rst_n = 1'b0;
+        u_cfg.abort = 1'b1;
+      end
+    join
+    cfg_reset_tail('{32'h5eed_0005, 32'h5eed_0005}, CFG_STOPPED_CYCLES,
+                   "cfg_rst_n after cfg_ack with clk stopped");
+    finish_case();
+    check_unstalled_case();
+    check_counters("after cfg_rst_n with clk stopped", 4 * u_streams.block_count);
   endtask
 
-  // The front end holds cfg_ack low in reset, and the first access after it must complete
-  task automatic cfg_reset_tail(input logic [31:0] allowed [2], input string what);
+  // The front end holds cfg_ack low in reset, and the first access after it must complete. With
+  // stopped above 0 the caller has stopped clk, which restarts that many cfg_clk cycles after the
+  // release, with no request in between. The front end then leaves reset while the clk side still
+  // holds the acknowledge of the access that the reset cut short.
+  task automatic cfg_reset_tail(input logic [31:0] allowed [2], input int stopped, input string what);
     logic [31:0] value;
     bit done;
     repeat (3) @(negedge cfg_clk);
@@ -858,6 +891,10 @@ module dhe_tb;
     #(1.0);
     cfg_rst_n = 1'b1;
     u_cfg.abort = 1'b0;
+    if (stopped > 0) begin
+      repeat (stopped) @(negedge cfg_clk);
+      clk_enable = 1'b1;
+    end
     u_cfg.access(1'b0, REG_SCRATCH, '0, 14, value, done);
     if (value !== allowed[0] && value !== allowed[1]) begin
       error($sformatf("%s: SCRATCH reads %h, expected %h or %h", what, value, allowed[0], allowed[1]));
