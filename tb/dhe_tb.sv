@@ -507,6 +507,32 @@ module dhe_tb;
     bist_once(10'h3ff, -1, 0, "BIST after rst_n stopped one");
   endtask
 
+  // BIST_RUN loaded with 0 while March C- runs and with 1 in the next scan. The aborted run still
+  // holds the SRAM enables and clears the histograms, for at least CLEAR_CYCLES, so the request
+  // rises again before the sequencer is idle, and the new run must start from that edge.
+  task automatic bist_restart(input string what);
+    logic [103:0] status;
+    int fallen;
+    set_bist_request(1'b1);
+    wait_bist_state(1, what);
+    set_bist_request(1'b0);
+    fallen = u_streams.cycle;
+    set_bist_request(1'b1);
+    if (u_streams.cycle - fallen >= CLEAR_CYCLES) begin
+      fatal($sformatf("%s: BIST_RUN rose again %0d cycles after it fell, too late for the aborted run", what,
+                      u_streams.cycle - fallen));
+    end
+    repeat (PROCEDURE_CLK_CYCLES) @(posedge clk);
+    u_tap.idle(PROCEDURE_TCK_CYCLES);
+    read_bist_status(status);
+    check_bist_status(status, 10'h3ff, -1, 0, {what, ", read once after the procedure's wait"});
+    if (status[2] === 1'b1) begin
+      complete_bist(10'h3ff, -1, 0, what);
+    end else begin
+      set_bist_request(1'b0);
+    end
+  endtask
+
   task automatic inject_fault(input string instance_name, input int address, input int bit_index, input bit value);
     dhe_fault_pkg::stuck_instance = instance_name;
     dhe_fault_pkg::stuck_address = address;
@@ -983,6 +1009,9 @@ module dhe_tb;
 
     // Register reads through a whole run, the histogram clear included
     bist_watching_status("STATUS through BIST");
+
+    // A request that rises again while an aborted run winds down
+    bist_restart("BIST_RUN raised again in an aborted run");
   endtask
 
   // A BIST close of a block of whole ring words, then an unchecked stream end and a checked case,
