@@ -5,9 +5,9 @@ Integration notes
 The accelerator places ``dhe`` sixteen times, each instance after the LZ77 match stage of one
 Deflate engine. This page collects what the accelerator's integration must do for the block to work
 as specified. Ports and registers are in *Ports, registers and test*, and every figure below comes
-from the layout of run r09 unless another run is named. The release run r10 rebuilt that layout
-from a clean checkout, byte for byte in its DEF, and read the same figures. The supply section
-gives the bump pattern and drop of run r12, whose layout has not yet been through the views' checks.
+from the layout of run r12 unless another run is named. The release run r13 rebuilt that layout
+from a clean checkout, byte for byte in its DEF, built the hand-off views from it and read the same
+figures.
 
 Outline and placement
 =====================
@@ -67,8 +67,8 @@ drop, from its bumps to its cells, is at most 1.68% (VSS, BIST on all SRAMs) at 
 to the bumps. Sign-off counts the 256x64 SRAMs and the register files at their views' 2.4 and 4.7 mW,
 above the specification's 1.5 mW, and at that load reads 2.05% (VDD, workload), 2.56% at 1.25
 times, which leaves 0.44%. The project's own solve at that load reads 2.17%. All these figures come
-from run r12, rest on the typical-only SRAM views and are estimates. The IR report of the hand-off
-views gives the three solves, each net's worst instances and drop maps.
+from runs r12 and r13, which read the same, rest on the typical-only SRAM views and are estimates.
+The IR report of the hand-off views gives the three solves, each net's worst instances and drop maps.
 
 Clocks
 ======
@@ -291,19 +291,20 @@ list the worst setup and hold slack of every port, first without drivers and the
 own (BUFx4 on the clocks, BUFx2 on the other inputs). On both sides the port budgets count from the
 clock's edge at the port, and the resets are timed against their clocks. A port fails when the two
 differ by more than 5 ps, the block's hold margin for the accelerator, or when it is timed on one
-side only. On the layout of run r09 the model read as follows, model minus block in ps:
+side only. In the release run r13 the model read as follows, model minus block in ps:
 
 =====================  ===========  ==========================  ==========================
 Mode and corner        Port checks  Worst, no drivers           Worst, with drivers
 =====================  ===========  ==========================  ==========================
-func, bist at SS       922          -0.85 (scan_out[8] setup)   -4.58 (scan_out[8] setup)
-func, bist at FF       922          -0.55 (scan_out[19] setup)  -3.79 (scan_out[14] setup)
-shift, capture at SS   920          -0.85 (scan_out[8] setup)   -4.58 (scan_out[8] setup)
-shift, capture at FF   920          -0.55 (scan_out[19] setup)  -3.79 (scan_out[14] setup)
+func, bist at SS       922          -1.01 (scan_out[15] setup)  -3.95 (scan_out[15] setup)
+func, bist at FF       922          -0.58 (scan_out[14] setup)  -3.52 (scan_out[1] setup)
+shift, capture at SS   920          -1.01 (scan_out[15] setup)  -3.95 (scan_out[11] setup)
+shift, capture at FF   920          -0.58 (scan_out[14] setup)  -3.52 (scan_out[1] setup)
 =====================  ===========  ==========================  ==========================
 
 Without drivers no model is optimistic by more than 0.01 ps. With drivers, a driver sees a model pin
-as one capacitance where the block has wires, which made output hold up to 3.1 ps optimistic. The
+as one capacitance where the block has wires, which made some checks up to 2.7 ps optimistic
+(``tdo`` hold at FF, ``tdi`` setup at SS). The
 check fails the fast model against the slow block, and a model with the arcs of ``m_axis_tvalid``
 made 10 ps slower (``make views-check-fails``). The abstract and both netlists are held to the routed
 DEF in the same run: outline, every pin on its edge and layer, obstructions over every wire, via and

@@ -22,8 +22,8 @@ A chain passes from one clock to another only through a ``DLLx1`` lockup latch, 
 domain's first flop takes the bit of the same shift cycle. No chain ends on the first stage of a
 synchronizer.
 
-In the layout of run r09 the chains hold 866 or 867 flops, 20,791 in all, with eight lockup
-latches, two in each of chains 4, 8, 11 and 15. ``make handoff-descriptions`` writes the same chains,
+In the layout of release run r13 the chains hold 866 or 867 flops, 20,792 in all, with eight lockup
+latches, two in each of chains 1, 4, 5 and 8. ``make handoff-descriptions`` writes the same chains,
 traced from the final DEF, as a cell table, STIL-like scan structures and a DEF SCANCHAINS section
 (*Integration notes*).
 
@@ -74,7 +74,7 @@ the good die's with no fault, and the failing die's with a stuck bit at address 
 testbench and the chain's procedure on sixteen copies of the final netlist, and ``make tap-chain-rtl``
 runs them on the RTL. The ``-fails`` targets break three chains of the description, and replay the
 good die's procedure on the failing die, which must fail on the status scan alone. All of them pass
-on the layout of run r09.
+on the layout of release run r13.
 
 TAP
 ===

@@ -170,3 +170,13 @@ path is an estimate. Placement runs use placement parasitics and ideal clocks.
      - 89,979 synthesized, 104,909 besides taps and fillers (sign-off)
      - `r12_register_port.rst <r12_register_port.rst>`_
 
+   * - r13
+     - ``5c8523a``
+     - release 1.1: ``make signoff`` from a clean checkout (SIGNOFF PASS), seed 17 draw
+     - +71.5 / +71.5 (flow, extracted); +63.5 (sign-off)
+     - 0 / 0
+     - +7.3 ps at FF (flow); +7.3 ps (sign-off)
+     - 0
+     - 0 (router); sign-off DRC passes
+     - 89,979 synthesized, 104,909 besides taps and fillers (sign-off)
+     - `r13_release.rst <r13_release.rst>`_

@@ -156,4 +156,6 @@ have. Where a reason says "shown", a probe or a small harness was run; the rest 
 - Seed 19, ``dhe_canonical.sv:83``, ``code_length_count`` loaded in every cycle: it is read only
   after the code-length count is done, and its source holds until the next block.
 
-The two tests named above are not written yet and stand as open items of the bench.
+The two tests named above were added afterwards, in the ``resets`` and ``bist`` runs (commit
+``5c8523a``). The seed 17 draw on that commit catches both mutants, by ``test=resets`` and
+``test=bist``, and reads 28 of 30 and 17 of 20 (run r13).

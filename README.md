@@ -9,9 +9,9 @@ ports and registers are in [doc/interface.rst](doc/interface.rst).
 
 <img src="runs/dhe_routed.png" width="600" alt="Routed dhe, signal layers M2 to M7">
 
-The picture shows the signal layers of the layout of run r12: the four token SRAMs around the
-keep-out (the empty square), the histogram and code-table register files at the west and east edges
-and the workspace SRAMs on the south edge.
+The picture shows the signal layers of the layout of release 1.1 (run r13, the same layout as r12):
+the four token SRAMs around the keep-out (the empty square), the histogram and code-table register
+files at the west and east edges and the workspace SRAMs on the south edge.
 
 ## Releases
 
@@ -20,27 +20,26 @@ Releases are named by their commit.
 | Release | Commit | Verdict | What changed |
 |---|---|---|---|
 | 1.0 | `055a9f9`, record `298b90e` | SIGNOFF OPEN: power and IR drop open (release run r10) | first release |
-| 1.1 | not yet built | the release run, a whole `make signoff` from a clean checkout, has not been made | the bump pattern and the limits' SRAM power entries (r11), the register port fix and the stronger bench (r12, s03) |
+| 1.1 | `5c8523a` | SIGNOFF PASS (release run r13) | the bump pattern and the limits' SRAM power entries (r11), the register port fix and the stronger bench (r12, s03), two bench tests from the seed 17 draw (r13) |
 
 The power and IR rows that kept 1.0 open were listed as faults of the sign-off command. Their cause
 was the limits' SRAM power entries below zero, which the power check does not take, as its help
 states. The corrected limits give entries above zero, and with them both checks run (run r11).
 
-## Verdict of the present design
+## Verdict
 
-The layout of commit `f2e56be` (run r12) ends a whole sign-off run with **SIGNOFF PASS**: 28
-checks passed and six had nothing to judge (frozen, antenna, rebuilt, levels, faults, and the record,
-which this run wrote to [runs/signoff.csv](runs/signoff.csv)). The commits after `f2e56be` change
-only documents and records. The project's checks (`make signoff-checks`)
-passed on the same layout. This run was made from the development build folder, not from a clean
-checkout, so it is not a release: release 1.1 is the first whole `make signoff` from a clean
-checkout of a commit at or after this one, which is still to be made.
+Release 1.1 (commit `5c8523a`) is signed off. A whole `make signoff` from a clean checkout beside
+the locked limits ended with **SIGNOFF PASS**: 29 checks passed, the record against
+[runs/signoff.csv](runs/signoff.csv) included, and five had nothing to judge (frozen, antenna,
+rebuilt, levels, faults). The project's checks (`make signoff-checks`) and the hand-off views' checks
+passed in the same run ([runs/r13_release.rst](runs/r13_release.rst)). Its layout is byte for byte
+that of run r12, which wrote the record.
 
 ## Targets and results
 
-Figures from run r12 (commit `f2e56be`, the RTL of `c80b945`): the layout from synthesis, the
-project's checks and a whole sign-off run with `--record`, from the development build folder.
-Figures without a sign-off check come from the flow and the project's own checks on the same layout.
+Figures from the release run r13 (commit `5c8523a`, the RTL of `c80b945`): the layout from
+synthesis, the project's checks, the hand-off views and a whole sign-off run, from a clean checkout.
+Figures without a sign-off check come from the flow and the project's own checks in the same run.
 Timing, power and IR drop rest on the typical-only SRAM views, so those figures are estimates.
 
 | Target | Specification | Measured | Judged by |
@@ -65,18 +64,18 @@ Timing, power and IR drop rest on the typical-only SRAM views, so those figures 
 | Static IR drop, workload, specification's SRAM powers | <= 2.4% at SS | 1.67% VSS, 1.34% VDD | own check |
 | Static IR drop, BIST on all SRAMs | <= 2.4% at SS | 1.68% VSS, 1.32% VDD; BIST draws 44.3 mW against the workload's 50.4 mW | own check |
 | Clock-domain crossings | every one named | 16 of 16 items | sign-off |
-| Coverage | 90% lines and branches | 99.5% lines, 99.2% branches | sign-off |
+| Coverage | 90% lines and branches | 99.6% lines, 99.3% branches | sign-off |
 | Mutants | 85% of 30, 70% of 20 control | 29 of 30 and 19 of 20 caught (default draw); seeds 7, 11, 13, 17 and 19 pass too | sign-off |
 | Equivalence, final netlist to RTL | proved | 6 of 6 items; rtl proof 6 of 6 | sign-off |
-| DRC, LVS | clean | both pass (DRC on 126 of the die's 630 windows, and on two other draws) | sign-off |
-| Timing models against the block | within 5 ps on every port | not yet built on this layout (4.58 ps on r09) | own check |
+| DRC, LVS | clean | both pass (DRC on 126 of the die's 630 windows, and on two other draws of r12) | sign-off |
+| Timing models against the block | within 5 ps on every port | 3.95 ps at SS, 3.52 ps at FF (8 of 8 models) | own check |
 
 ## Hand-off views
 
 The hand-off views are built, not committed: `make views` brings the layout up to date and writes and
 checks every view in `build/views/`. From a clean checkout on 15 cores, `make signoff` ran the layout
-(16 minutes), the project's checks (11 minutes), the views (5 minutes) and the whole sign-off run
-(1 h 28 min), 2 h 1 min in all (release run r10):
+(11 minutes), the project's checks (8 minutes), the views (5 minutes) and the whole sign-off run
+(1 h 22 min), 1 h 46 min in all (release run r13):
 
 | File | Contents |
 |---|---|
@@ -100,9 +99,11 @@ checks every view in `build/views/`. From a clean checkout on 15 cores, `make si
   sorter's merge queues; the specification states the measured count and why.
 - Mutants that survive: the default draw leaves two that no port can show, and the other draws read
   (seeds 7, 11, 13, 17 and 19) pass both bars with survivors whose reasons are listed in
-  [runs/s03_mutant_draws.rst](runs/s03_mutant_draws.rst). Two of those (seed 17) call for bench
-  tests that are not yet written: `cfg_ack` with `clk` stopped across `cfg_rst_n`, and a BIST
-  request raised again while an aborted run winds down.
+  [runs/s03_mutant_draws.rst](runs/s03_mutant_draws.rst). The two survivors of seed 17 that called
+  for bench tests are now caught by the `resets` run (`cfg_ack` with `clk` stopped across
+  `cfg_rst_n`) and the `bist` run (a BIST request raised again while an aborted run winds down):
+  the seed 17 draw on the release commit catches 28 of 30 and 17 of 20, against 27 and 16 before
+  (run r13).
 - Sign-off's DRC draws 126 of the die's 630 windows; two other draws (`--seed 3` and `--seed 5`) on
   the r12 layout found no marker (run r12).
 - The BSDL has not been read by a BSDL parser, nor the STIL by an ATPG tool. The SVF procedures wait
@@ -110,9 +111,6 @@ checks every view in `build/views/`. From a clean checkout on 15 cores, `make si
 - Hold inside the block has about 7 ps of margin at FF; the accelerator's flat timing may read a few
   picoseconds less.
 - One SPEF serves both corners, because the kit's extraction rules hold one process model.
-- The hand-off views and the integration notes' model figures were last built and checked on the
-  layout of r09 (release run r10); the r12 layout has not yet been through `make views`, which the
-  release run of 1.1 makes.
 
 ## RTL freeze
 
@@ -141,20 +139,19 @@ Closed:
 - The project's checks on the final design (`make signoff-checks`): floorplan and scan targets, scan
   shift and four-state reset simulations, BIST power against the workload, the IR drop of both loads
   and at sign-off's SRAM powers, the scan description and the BIST procedures replayed on the final
-  netlist. All passed on the r12 layout.
+  netlist. All passed in the release run r13.
 - Power and IR drop in sign-off (r11): with the corrected limits both checks run, and the bump
   pattern with both nets in every column brought the drop within the limit.
 - Mutant draws other than the default (s03): seeds 7, 11 and 13 now pass both bars, and seeds 17 and
-  19, read once after the new checks, pass too.
-- Release 1.0 (r10).
+  19, read once after the new checks, pass too. The two bench tests that seed 17's survivors called
+  for are in, and the seed 17 draw catches both mutants (r13).
+- Release 1.0 (r10) and release 1.1 (r13, SIGNOFF PASS), with the hand-off views built and checked
+  on the release layout and its figures held to this README, `runs/signoff.csv`, the integration
+  notes and the IR report.
 
 Open (the list of sign-off misses is [signoff/pending](signoff/pending)):
-- Release 1.1: a whole `make signoff` from a clean checkout, with the hand-off views built and
-  checked on the r12 layout, and its figures held to the README, `runs/signoff.csv`, the
-  integration notes and the IR report. `signoff/pending` is empty.
-- Two bench tests that the survivors of draw 17 call for (`cfg_ack` with `clk` stopped across
-  `cfg_rst_n`; a BIST request raised again while an aborted run winds down), and the other
-  survivors listed in [runs/s03_mutant_draws.rst](runs/s03_mutant_draws.rst).
+- `signoff/pending` is empty. The survivors of the draws, each with its reason, are listed in
+  [runs/s03_mutant_draws.rst](runs/s03_mutant_draws.rst).
 - Size: about twice the planned 50,000 cells, most of it flops in the header builder and the sorter's
   merge queues; the specification states the measured count and why.
 
