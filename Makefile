@@ -420,13 +420,52 @@ views-check-fails: $(VIEWS)/check/block_func_slow.undriven $(VIEWS)/check/block_
 	@echo "compare.py, check_views.py and the path check fail their bad cases as they should"
 
 .PHONY: view-files views-check-fails
+
+# The BSDL and the STIL read by outside parsers, held to the RTL and to the cell table
+# The parsers live in a virtual environment of their own, made again when their list changes.
+READERS = build/readers
+READERS_PYTHON = $(READERS)/env/bin/python
+VIEW_READS = $(VIEWS)/dhe.bsdl $(VIEWS)/dhe_scan.stil $(VIEWS)/dhe_scan_cells.csv \
+    tests/handoff/read_views.py tests/handoff/tap_description.py rtl/dhe_tap.sv rtl/dhe_pkg.sv
+.PHONY: view-readers view-readers-fails
+$(READERS)/readers.stamp: tests/handoff/readers.txt
+	$(call stamp,$<,)
+$(READERS)/env/ready: $(READERS)/readers.stamp
+	rm -rf $(READERS)/env
+	python3 -m venv $(READERS)/env
+	$(READERS_PYTHON) -m pip install --quiet --disable-pip-version-check -r tests/handoff/readers.txt
+	touch $@
+
+$(READERS)/views.txt: $(READERS)/env/ready $(VIEW_READS)
+	$(READERS_PYTHON) tests/handoff/read_views.py $(VIEWS) > $@.new || { cat $@.new; rm $@.new; exit 1; }
+	@mv $@.new $@ && cat $@
+
+view-readers: $(READERS)/views.txt
+
+# The same on copies with a wrong opcode, an undeclared ScanIn and a short ScanLength, with a syntax
+# fault in each file, and without the BSDL: each must fail on exactly its faults.
+view-readers-fails: $(READERS)/env/ready $(VIEW_READS) tests/handoff/break_readers.py
+	python3 tests/handoff/break_readers.py $(VIEWS) $(READERS)/bad
+	@for case in wrong syntax missing; do \
+	    if $(READERS_PYTHON) tests/handoff/read_views.py $(READERS)/bad/$$case > $(READERS)/bad/$$case.txt; then \
+	        cat $(READERS)/bad/$$case.txt; echo "read_views.py passed the $$case descriptions"; exit 1; fi; \
+	    grep '^FAIL' $(READERS)/bad/$$case.txt | cut -c1-160 | sed "s/^/  bad case $$case: /"; \
+	done
+	@test "$$(grep -h '^FAIL' $(READERS)/bad/wrong.txt | cut -d: -f1 | tr '\n' ,)" = "FAIL  bsdl opcodes,FAIL  stil chain contents," \
+	    && grep -q 'chain_3: ScanIn scan_in\[30\]; chain_5: ScanLength' $(READERS)/bad/wrong.txt \
+	    && test "$$(grep -h '^FAIL' $(READERS)/bad/syntax.txt | cut -d: -f1 | tr '\n' ,)" = "FAIL  bsdl parse,FAIL  stil parse," \
+	    && test "$$(grep -h '^FAIL' $(READERS)/bad/missing.txt | cut -d: -f1 | tr '\n' ,)" = "FAIL  file," \
+	    || { echo "read_views.py did not fail exactly the faults of the spoiled descriptions"; exit 1; }
+	@echo "read_views.py fails its bad cases as it should"
+
 view-files: $(VIEW_FILES) $(VIEW_CHECKS)
 
 # Two layout sessions at a time whatever -j the caller gives, since each takes its own threads. The
 # layout comes first, and runs again only where its inputs changed.
 views: layout
 	$(MAKE) --no-print-directory -j2 view-files
-	$(MAKE) --no-print-directory views-check-fails handoff-descriptions ir-report ir-report-fails
+	$(MAKE) --no-print-directory views-check-fails handoff-descriptions ir-report ir-report-fails \
+	    view-readers view-readers-fails
 	@echo "Sessions, wall time in s:"
 	@cd $(VIEWS)/logs && for file in *.seconds; do printf '  %-20s %5s\n' "$${file%.seconds}" "$$(cat $$file)"; done
 	@echo "Models against the block:"

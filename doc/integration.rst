@@ -222,7 +222,17 @@ A chain of n flops takes n shift cycles. After the load, bit k holds the ``scan_
 cycle n - 1 - k, inverted where parity_in is 1. A captured bit k reaches ``scan_out`` before the
 shift edge of unload cycle n - 1 - k, inverted where parity_out is 1. Each DEF chain is one ORDERED
 list with its own PARTITION, which OpenROAD's reader requires, and the lockup latches are listed with
-BITS 0. The BSDL has not been read by a BSDL parser, and the STIL not by an ATPG tool.
+BITS 0.
+
+``make views`` reads the BSDL with the grammar of the bsdl-parser package and the STIL with the
+IEEE 1450 parser of the Semi-ATE-STIL package (its syntax and semantic passes), and holds what they
+read to the RTL's instructions, opcodes, IDCODE and register lengths, and to the cell table: 24
+chains, each ScanIn and ScanOut a declared scan signal, each ScanLength equal to its cells, and the
+cells in the table's order (``tests/handoff/read_views.py``, seen failing on a wrong opcode, an
+undeclared ScanIn, a short ScanLength, a syntax fault in each file and a missing BSDL). Neither parser
+checks the test standard's rules, such as the mandatory boundary instructions, and the STIL has not
+been read by an ATPG tool. The BSDL of release 1.1 has no BOUNDARY_REGISTER statement, which the
+grammar requires; later commits write it as an empty cell table.
 
 Hand-off views
 ==============

@@ -106,7 +106,10 @@ checks every view in `build/views/`. From a clean checkout on 15 cores, `make si
   (run r13).
 - Sign-off's DRC draws 126 of the die's 630 windows; two other draws (`--seed 3` and `--seed 5`) on
   the r12 layout found no marker (run r12).
-- The BSDL has not been read by a BSDL parser, nor the STIL by an ATPG tool. The SVF procedures wait
+- The BSDL and the STIL are read by outside parsers (`make views`, run s04), but not by an ATPG tool
+  or a checker of the test standard's rules. Release 1.1's BSDL lacks the BOUNDARY_REGISTER
+  statement that the BSDL grammar requires; later commits write it as an empty cell table, and the
+  views of release 1.1 should be taken with the BSDL of a later commit. The SVF procedures wait
   a fixed time and do not poll, so they assume an idle encoder.
 - Hold inside the block has about 7 ps of margin at FF; the accelerator's flat timing may read a few
   picoseconds less.
@@ -136,6 +139,7 @@ Closed:
   against the block's own timing, SPEF, netlists with and without supplies, standalone SDC, the scan
   chain description (cell table, STIL-like structures, DEF SCANCHAINS), the TAP description and BIST
   procedures, and the IR drop report with its map, now with a third solve at sign-off's SRAM powers.
+  The BSDL and the STIL are read by outside parsers and held to the RTL and the cell table (s04).
 - The project's checks on the final design (`make signoff-checks`): floorplan and scan targets, scan
   shift and four-state reset simulations, BIST power against the workload, the IR drop of both loads
   and at sign-off's SRAM powers, the scan description and the BIST procedures replayed on the final
@@ -162,7 +166,8 @@ Flat timing across a hierarchy does not arise: `dhe` is implemented as one level
 The sign-off command `signoff` is the project's sign-off and must be installed. Synthesis, layout,
 simulation and equivalence use the tools named in [tools/README.rst](tools/README.rst). The flow
 also needs OpenROAD, Yosys, Verilator, KLayout, the ASAP7 platform of OpenROAD-flow-scripts in
-`$FLOW_HOME`, and Python 3.11 with pytest.
+`$FLOW_HOME`, and Python 3.11 with pytest. `make views` installs the BSDL and STIL parsers listed
+in `tests/handoff/readers.txt` from PyPI into a virtual environment under `build/readers`.
 
 The test command, which CI runs through `.ci/run`, is:
 
@@ -188,7 +193,7 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make layout` | the flow to the final database, GDS and picture in `build/flow/` |
-| `make views` | GDS, LEF, a timing model for each mode at SS and at FF (each checked against the block), SPEF, netlists with and without supplies, SDC, scan and TAP descriptions in `build/views/` |
+| `make views` | GDS, LEF, a timing model for each mode at SS and at FF (each checked against the block), SPEF, netlists with and without supplies, SDC, scan and TAP descriptions (the BSDL and the STIL read by outside parsers) in `build/views/` |
 | `make check-tap-procedure`, `make tap-chain-gate` | BIST procedures replayed on the final netlist, alone and as a chain of sixteen |
 | `make signoff-checks` | the project's checks on the final design, the IR drop of both loads included |
 | `make signoff` | layout, views, the project's checks and the whole sign-off run |
