@@ -180,3 +180,13 @@ path is an estimate. Placement runs use placement parasitics and ideal clocks.
      - 0 (router); sign-off DRC passes
      - 89,979 synthesized, 104,909 besides taps and fillers (sign-off)
      - `r13_release.rst <r13_release.rst>`_
+   * - s04
+     - ``c564bee``
+     - the BSDL and the STIL of the release layout read by outside parsers (all 15 items passed)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `s04_view_readers.rst <s04_view_readers.rst>`_
