@@ -172,7 +172,7 @@ path is an estimate. Placement runs use placement parasitics and ideal clocks.
 
    * - r13
      - ``5c8523a``
-     - release 1.1: ``make signoff`` from a clean checkout (SIGNOFF PASS), seed 17 draw
+     - release 1.1: ``make signoff`` from a clean checkout (SIGNOFF PASS), seed 17 draw, and a second clean run with ``--release`` (SIGNOFF PASS)
      - +71.5 / +71.5 (flow, extracted); +63.5 (sign-off)
      - 0 / 0
      - +7.3 ps at FF (flow); +7.3 ps (sign-off)

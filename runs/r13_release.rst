@@ -140,3 +140,36 @@ r12 build of the development folder, earlier the same day, read the same figures
 
 Power, IR drop and every timing figure through an SRAM rest on the typical-only SRAM views, so they
 are estimates.
+
+Release bars
+============
+
+``make signoff`` runs sign-off without ``--release``, so the report of the release run says
+``release: false``. The release bars were applied in a second clean-checkout run of the same commit,
+later the same day: a fresh checkout of ``5c8523a`` beside the locked limits, with an empty build
+folder, ran the recipe of ``make signoff`` with one change, ``signoff run signoff/dhe.toml --release
+-j 8`` in place of the plain run. It ended with exit status 0, **SIGNOFF PASS** and ``release: true``
+in the report:
+
+.. code-block:: text
+
+   SIGNOFF PASS dhe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+====================================================  ==========  ============
+Step                                                  Ended       Wall time
+====================================================  ==========  ============
+Layout and project's checks                           14:11       21 min 52 s
+Hand-off views and their checks                       14:15       4 min 28 s
+Whole sign-off run, ``--release -j 8``                15:42       1 h 27 min
+All                                                               1 h 53 min 26 s
+====================================================  ==========  ============
+
+A CI run of ``83155ed`` from a fresh clone ran beside the layout for its first 16 minutes, which
+made the layout and the checks about 3 minutes slower; the sign-off run had the machine to itself.
+The layout is that of the first run: the same timing of the final database (setup +71.5 ps, hold
++7.3 ps at FF), the same project's checks (IR drop 1.34% / 1.67%, 1.32% / 1.68% and 2.17% / 1.72%;
+models within 3.95 ps at SS and 3.52 ps at FF). Every figure of the sign-off table of this record came out the
+same: setup +63.481 ps, hold +7.284 ps, clock slew 43.865 ps, power 56.693 mW, IR drop 2.045% on
+VDD, mutants 29 of 30 and 19 of 20 with the same two survivors, coverage 99.56% and 99.26%, and the
+record check passed 21 of 21 against ``runs/signoff.csv``. Only the RTL simulation's wall time
+differs (14.6 s against 13.3 s).

@@ -20,7 +20,7 @@ Releases are named by their commit.
 | Release | Commit | Verdict | What changed |
 |---|---|---|---|
 | 1.0 | `055a9f9`, record `298b90e` | SIGNOFF OPEN: power and IR drop open (release run r10) | first release |
-| 1.1 | `5c8523a` | SIGNOFF PASS (release run r13) | the bump pattern and the limits' SRAM power entries (r11), the register port fix and the stronger bench (r12, s03), two bench tests from the seed 17 draw (r13) |
+| 1.1 | `5c8523a` | SIGNOFF PASS (release run r13, also with the release bars) | the bump pattern and the limits' SRAM power entries (r11), the register port fix and the stronger bench (r12, s03), two bench tests from the seed 17 draw (r13) |
 
 The power and IR rows that kept 1.0 open were listed as faults of the sign-off command. Their cause
 was the limits' SRAM power entries below zero, which the power check does not take, as its help
@@ -33,7 +33,13 @@ the locked limits ended with **SIGNOFF PASS**: 29 checks passed, the record agai
 [runs/signoff.csv](runs/signoff.csv) included, and five had nothing to judge (frozen, antenna,
 rebuilt, levels, faults). The project's checks (`make signoff-checks`) and the hand-off views' checks
 passed in the same run ([runs/r13_release.rst](runs/r13_release.rst)). Its layout is byte for byte
-that of run r12, which wrote the record.
+that of run r12, which wrote the record. A second clean-checkout run of the same commit applied the
+release bars (`signoff run signoff/dhe.toml --release`) and also ended with SIGNOFF PASS, every
+sign-off figure unchanged (r13, section Release bars).
+
+The commits after `5c8523a` change no RTL, constraint or layout script: they add the reading of the
+BSDL and the STIL by outside parsers to `make views` (run s04), with the BSDL's empty
+BOUNDARY_REGISTER statement, and records.
 
 ## Targets and results
 
