@@ -64,4 +64,7 @@ faults:
    bad case syntax: FAIL  stil parse: syntax error at line 93, column 16
    bad case missing: FAIL  file: dhe.bsdl is missing
 
-Both reads take about 3 s; making the virtual environment took about 20 s.
+Both reads take about 3 s; making the virtual environment took about 20 s. Afterwards ``make views``
+ran at commit ``0e43095`` on the clean-checkout build of release 1.1, whose layout and view files were
+up to date: it wrote the TAP description anew, ran both targets in its own recipe with the same
+results, and took 2 min 3 s in all.
