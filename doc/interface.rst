@@ -69,7 +69,7 @@ writes nothing.
 ========  ================  ====  =============================================================
 Index     Name              Kind  Contents
 ========  ================  ====  =============================================================
-0x00      ID                RO    ``32'h44484501`` (block code and version 1)
+0x00      ID                RO    ``32'h44484502`` (block code and version 2)
 0x01      CONTROL           RW    bit 0 COUNT_CLEAR: write 1 to clear the counters, reads 0;
                                   other bits read 0
 0x02      STATUS            RO    bit 0 idle, bit 1 clearing, bit 2 bist_hold, bits 6:4 blocks in
@@ -82,6 +82,8 @@ Index     Name              Kind  Contents
 0x07      STALL_CYCLES      RO    cycles with m_axis_tvalid high and m_axis_tready low
 0x08      HEADER_LAST       RO    header time of the latest block, in cycles (below)
 0x09      HEADER_MAX        RO    largest header time since the last clear
+0x0A      BLOCK_LIMIT       RW    bits 12:0 the token limit of a block, 1 to 4,096 (reset 4,096);
+                                  other bits read 0
 ========  ================  ====  =============================================================
 
 The counters at 0x04 to 0x07 wrap at 2^32. The header time is counted inside the block, from the later
@@ -91,6 +93,22 @@ wait in the packer for a full beat. For a block that is offered to an idle encod
 never stalled, the header time depends only on the block. ``idle`` is 1 when no token is held, no block
 is in flight and the packer holds no full beat. ``clearing`` is 1 while the histograms are cleared after
 a reset or a BIST run. ``bist_hold`` is 1 while a BIST run holds the token port.
+
+BLOCK_LIMIT sets how many tokens a block may hold (see the specification's *Blocks and streams*).
+A block uses the limit in force when its first token is taken at ``s_axis``, and keeps it until it
+closes. No port shows the ``clk`` cycle of a register write, so a write takes effect as follows at
+the ports:
+
+- every block whose first token is taken before ``cfg_req`` of the write rises uses the old value,
+- every block whose first token is taken after ``cfg_ack`` of the write rises uses the new value,
+- a block whose first token is taken in between may use either.
+
+A block that is open when its limit is lowered below its token count is not closed by the write:
+it keeps its own limit. A write of 0, or of a value above 4,096 (bits 31:13 not all zero included),
+is ignored: it is acknowledged as any write, and the register keeps and reads back its old value.
+BLOCK_LIMIT returns to 4,096 on ``rst_n`` only. ``cfg_rst_n``, ``trst_n`` and a BIST run, with or
+without the encoder reset of TEST_SETUP bit 10, leave it as it is, and the first block after the run
+uses it.
 
 Requests that meet on one register resolve as follows:
 
@@ -110,7 +128,7 @@ accelerator and has no pins of its own. Codes that the table does not list selec
 =======  ============  =====  ==============================================================
 Code     Instruction   Bits   Data register
 =======  ============  =====  ==============================================================
-0001     IDCODE        32     ``32'h1DE50001``: version 1, part number ``16'hDE50``,
+0001     IDCODE        32     ``32'h2DE50001``: version 2, part number ``16'hDE50``,
                               manufacturer field zero, bit 0 one
 1000     BIST_RUN      1      the BIST request; Update-DR loads it, Capture-DR reads it back
 1001     BIST_STATUS   104    read only; captured at Capture-DR (layout below)
@@ -182,14 +200,16 @@ Reset        Domain    A reset of this domain alone
 rst_n        clk       Encoder, registers and BIST sequencer return to idle. Tokens and output
                        bits held in the block are dropped, and the next output beat starts a new
                        stream. ``s_axis_tready`` and ``m_axis_tvalid`` are low. Counters, SCRATCH
-                       and HEADER_MAX clear. After the synchronizer releases, every SRAM enable is
+                       and HEADER_MAX clear, and BLOCK_LIMIT returns to 4,096. After the synchronizer releases, every SRAM enable is
                        held off for 16 cycles, then both histograms are cleared (128 cycles) before
                        the first token is taken. A register request waits, unacknowledged, until the
                        clear ends. A running BIST stops, but a finished run's results stay until the
                        next start or until the TAP drops the request.
 cfg_rst_n    cfg_clk   The front end drops its request and ``cfg_ack``. The clk side finishes an
                        access that it had started and returns to idle when it sees the request low.
-                       A request that was not yet acknowledged is lost and must be repeated.
+                       A request that was not yet acknowledged is lost and must be repeated. A write
+                       that the clk side had started takes effect, so a BLOCK_LIMIT write cut off by
+                       ``cfg_rst_n`` leaves the old or the new value.
 trst_n       tck       The TAP goes to Test-Logic-Reset at once, with or without ``tck``, with
                        IDCODE selected and TEST_SETUP at its reset value. The BIST request drops,
                        so a running BIST stops, the block resumes traffic as in step 5, and

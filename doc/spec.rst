@@ -34,16 +34,23 @@ Every encoding is legal. For a literal, bits 22:8 are ignored as well.
 Blocks and streams
 ==================
 
-Tokens are gathered into blocks. A block closes
+Tokens are gathered into blocks. Each block has a token limit from 1 to 4,096, taken from the
+BLOCK_LIMIT register when its first token is taken at ``s_axis`` (4,096 after reset). A block closes
 
-- after its 4,096th token,
+- after the token that brings it to its limit,
 - on a token with ``s_axis_tlast`` set, which ends the stream, or
 - when a BIST run is requested while the block holds at least one token (see *Ports, registers and test*).
 
-A block therefore holds 1 to 4,096 tokens. The block that closes on ``s_axis_tlast`` has BFINAL set,
-and the stream's output ends after its end-of-block code, padded with zero bits to the next byte
-boundary. The first block of the next stream starts at bit 0 of a new output beat. Other blocks
-have BFINAL clear and follow the previous block's end-of-block code with no padding, so one stream
+A block therefore holds 1 to 4,096 tokens, and at most its limit. The limit is kept with the block
+from the port on, so a write of BLOCK_LIMIT never changes a block whose first token has already been
+taken, even while that token still waits inside for a free histogram. When a write takes effect is
+stated at the ports in *Ports, registers and test*. The block that closes on ``s_axis_tlast`` has
+BFINAL set, also where it reaches its limit on the same token. A block closed by its limit alone, or
+by a BIST request, has BFINAL clear, as a full block of 4,096 tokens has.
+
+A stream's output ends after the end-of-block code of its BFINAL block, padded with zero bits to the
+next byte boundary. The first block of the next stream starts at bit 0 of a new output beat. Blocks
+with BFINAL clear follow the previous block's end-of-block code with no padding, so one stream
 is one continuous bit sequence.
 
 Symbols
@@ -188,6 +195,11 @@ cannot all be taken at full rate. The bound is: with ``m_axis_tready`` held high
 of at most k tokens each is taken in within ``n * max(k, 2,048) + 4,096`` cycles of its first token
 being offered.
 
+With BLOCK_LIMIT below 2,048, blocks that close on their limit are short blocks too, and the bound
+is the token rate that such a stream is guaranteed. For blocks of k tokens it allows k / 2,048
+tokens a cycle in the long run (0.25 at a limit of 512, 0.5 at 1,024, 1.0 at 2,048). The header
+latency rule holds at every limit.
+
 **Workload figures.** The testbench's sustained workload (several streams on near-uniform data that
 uses every symbol, every block full or stream-ending with at least 2,000 tokens, output never
 stalled) prints ``FIGURE tokens_per_cycle`` (tokens over the cycles from the first token offered to
@@ -217,8 +229,8 @@ Units
 =====================  ======================  ==========================================================
 Unit                   Module                  Job
 =====================  ======================  ==========================================================
-Ingest                 ``dhe_ingest``          AXI4-Stream slave, symbol decode, block close, eight tokens
-                                               to a 256-bit ring word
+Ingest                 ``dhe_ingest``          AXI4-Stream slave, symbol decode, block close at the
+                                               block's limit, eight tokens to a 256-bit ring word
 Token buffer           ``dhe_token_buffer``    1,024-word ring over four 256x256 SRAMs, word w in SRAM
                                                w mod 4 at address w / 4; one write per 8 cycles, one read
                                                per 4 cycles
@@ -423,7 +435,9 @@ Test
 
 **Scan.** Every flop but the TAP state is a scan flop (SDFH, QN only, so chains invert) in 24 chains,
 stitched in placement order after the first global placement, the longest within 2% of the
-shortest. A ``DLLx1`` lockup latch goes wherever a chain passes from one clock to another, and no
+shortest. The ECO of revision 2 keeps that rule: its new flops and its spare flops (data input tied
+low, kept for later metal-only fixes) are scan flops on the clk tree, stitched into the chains
+beside the cells they sit among, and counted in the chains' balance. A ``DLLx1`` lockup latch goes wherever a chain passes from one clock to another, and no
 chain ends on a synchronizer's first stage. In ``test_mode`` the SRAM wrappers bypass the arrays so
 that no unknown value reaches a scan flop, and the clock gates' test enable follows ``scan_en``.
 
@@ -436,6 +450,32 @@ captured by one pulse.
 SRAMs at once, or on those that TEST_SETUP enables. Each SRAM reports done, fail and its first failing
 address. The request comes from the TAP and is handled as *Ports, registers and test* describes.
 
-**TAP.** IEEE 1149.1 with a 4-bit instruction register, IDCODE, BYPASS and the private BIST_RUN,
+**TAP.** IEEE 1149.1 with a 4-bit instruction register, IDCODE (version 2), BYPASS and the private BIST_RUN,
 BIST_STATUS and TEST_SETUP registers. The accelerator chains the sixteen instances ``tdo`` to ``tdi``
 on a shared ``tck``, ``tms`` and ``trst_n``.
+
+Revisions
+=========
+
+Revision 1 is the design frozen at RTL freeze and signed off as release 1.1. Its RTL is ``rtl/``,
+and its constraints and layout scripts stay as they are, so that the build still makes its layout
+exactly. Revision 2 is a later change, made before tape-out as an ECO on revision 1's routed
+layout, and it is the released design from release 1.2 on:
+
+- the BLOCK_LIMIT register (index 0x0A), which sets the token limit of each block,
+- the ID register and the TAP's IDCODE at version 2, so that software and the boundary-scan chain
+  can tell the revisions apart.
+
+Everything else is revision 1's: the token and output formats, the code construction, the header
+latency rule, the short-block bound, the counters, BIST, the TAP's other registers, the resets, the
+outline, pins, power grid and floorplan. At the reset value of 4,096 revision 2 encodes every token
+stream exactly as revision 1 does.
+
+An ECO leaves revision 1's files alone. The RTL and test changes are patches in ``eco/``, which the
+build applies to copies of ``rtl/``, ``tb/``, ``model/`` and ``tests/cases/``. A script on the
+final database of revision 1 brings in the logic that the patched RTL changes, places it into free
+sites beside the logic that it joins without moving the cells already placed, stitches the new
+flops into the scan chains, joins them to the clock tree and routes the change incrementally. The
+ECO has its own sign-off configuration, with the same limits, which also compares the ECO layout
+with revision 1's. Each change to the architecture is reviewed as the plan was, before its RTL is
+written (*Design review*).
