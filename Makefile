@@ -492,6 +492,7 @@ signoff: layout signoff-checks
 include tools/checks.mk
 include tools/bist_power.mk
 include tools/handoff.mk
+include eco/eco.mk
 
 # IR-drop report of both loads with a drop map, from the IR runs of check-ir-drop
 .PHONY: ir-report ir-report-fails

@@ -5,7 +5,10 @@ Design review
 The plan was reviewed against the requirements before design work started, by working concrete
 cases through it: area and pin counts against the floorplan, timing budgets across boundaries and
 corners, the clock and power plans, and the design's own hazards. A second reading added S1 to S3,
-and the review of the changed bump plan (run r11) added R14 to R16.
+and the review of the changed bump plan (run r11) added R14 to R16. Revision 2 (the BLOCK_LIMIT
+register and the version 2 identifiers) was reviewed from the requirements and the changed
+specification before its RTL patch was written, which added E1 to E7. E8 to E12 are the cases that
+the change raised before that review, as the ECO was planned.
 Each row gives the failing case, its severity, the fix (or the reason for none) and the test or run
 that covers it. Where the cover is a run that has not yet been made, the README lists it as open.
 
@@ -181,3 +184,106 @@ that covers it. Where the cover is a run that has not yet been made, the README 
        and a check stops it where M9 segments of the two nets touch.
      - Grid step run with three row patterns (clean) and with the cut gap set to zero (the touch check
        stops it), run r11.
+   * - E1
+     - minor
+     - A BLOCK_LIMIT write of 9 over 512 cut off by ``cfg_rst_n`` between ``cfg_req`` and
+       ``cfg_ack``. The window rule only ends at ``cfg_ack``, which never comes, so no later block
+       boundary could be checked. A host that drops ``cfg_wdata`` to 0 with the reset could let the
+       clk side take a mix of the two values (8 or 1).
+     - The host holds ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` while ``cfg_req`` is high and
+       ``cfg_ack`` low, also in ``cfg_rst_n``. The cut-off write settles to the old or the new value
+       within three ``cfg_clk`` cycles of ``cfg_rst_n`` rising, and later blocks use the value read
+       then. The new value holds until the next write or ``rst_n``.
+     - Bench ``limit_resets``: ``cfg_rst_n`` across a BLOCK_LIMIT write, a read after the release,
+       and the next blocks' sizes found from the output.
+   * - E2
+     - blocks a target
+     - The integration notes gave IDCODE ``32'h1DE50001`` and chains of 866 or 867 flops, and nothing
+       said that the hand-off views come from the ECO layout. A BSDL written from ``rtl/`` carries
+       version 1 and its own check passes, while every revision 2 instance answers version 2.
+     - The specification (Revisions) states that the views of release 1.2 on are built from the ECO
+       layout and the patched sources. The integration notes give the version 2 values and the new
+       chain lengths.
+     - ``make views`` on the ECO layout, with a BSDL and a procedure of version 1 as bad cases that
+       must fail against the ECO netlist; the TAP chain bench on sixteen ECO netlists.
+   * - E3
+     - minor
+     - Stitching new flops only beside the cells they sit among puts the 13 BLOCK_LIMIT flops and a
+       few spares into one chain of 867, which makes 884, 2.08% over the shortest chain of 866.
+     - Each new or spare flop goes into the nearest chain that still has room, so the longest chain
+       stays within 2% of the shortest.
+     - Chain check of the ECO layout (``check_floorplan.py --stitched``) and its scan shift
+       simulation.
+   * - E4
+     - minor
+     - Spare flops and gates serve no function of revision 2, against the rule that every cell serves
+       the function.
+     - The specification (Test) states the spare cells as the one exception and why, and the
+       integration notes give their count, kinds and spacing.
+     - Specification and integration notes. Not a run.
+   * - E5
+     - minor
+     - At a limit of 512 the short-block bound gives 0.25 tokens a cycle with the output free, and
+       "full blocks" in the workload and header rules could be read as blocks at their limit. The
+       Revisions section also called the resets unchanged.
+     - The token rate and the workload figures are stated at the reset value of 4,096, and a lower
+       limit trades rate within the bound. Revisions names the two reset additions.
+     - Bench ``workload`` at 4,096 (1.0, header latency within 2,048) and a workload run at a limit
+       of 512 held to the bound and the header rule.
+   * - E6
+     - minor
+     - Already in revision 1: a BIST run with TEST_SETUP bit 10 while a beat waits on a stalled
+       output drops the beat, so ``m_axis_tvalid`` falls without a transfer, which the port rules did
+       not allow.
+     - The interface document names the encoder reset as the one exception to the output rule.
+     - Bench ``bist`` (bit-10 run with the output stalled) and the revision 2 bit-10 run at a limit
+       of 1.
+   * - E7
+     - minor
+     - Already in revision 1: after a bit-10 run the tokens continue into a new output stream, and a
+       match that reaches back before the reset cannot be decoded.
+     - The interface document requires the token source to start a new stream after an encoder
+       reset.
+     - Interface document. The bench's runs after a bit-10 run start new streams.
+   * - E8
+     - blocks a target
+     - A first token that waits in the ingest FIFO for a free histogram while BLOCK_LIMIT is
+       written would take the new value if the ingest read the register at the block's start, which
+       breaks the window rule at the ports for a token taken before ``cfg_req`` rose.
+     - The limit is taken with each token as it enters the ingest FIFO and travels with it, and the
+       open block keeps the limit of its first token.
+     - Bench runs with writes in mid-stream and while both histograms are held, boundaries found from
+       the output and held to the window.
+   * - E9
+     - blocks a target
+     - A BIST request at a limit of 1, and a bit-10 run at a limit of 1 with the output stalled: the
+       BIST close must find no open block, and the encoder reset clears the datapath, so a limit kept
+       in the datapath would return to 4,096.
+     - BLOCK_LIMIT lives with the registers, which only ``rst_n`` resets, and a limit of 1 closes
+       every block on its first token, so the BIST close has nothing to close.
+     - Bench runs with BIST at limits 1 and 9 with blocks queued and a bit-10 run at 1 with the output
+       stalled, each followed by traffic checked bit for bit and a read of BLOCK_LIMIT.
+   * - E10
+     - blocks a target
+     - ID and IDCODE are constants that synthesis folds into the register read multiplexer and the
+       TAP's capture multiplexer, so no tie cell can be changed. An ECO that only touches the new
+       register would leave version 1 in both.
+     - The ECO brings in the cones of the read data register and the TAP's data shift register like
+       any other change. The hand-off BSDL and procedures are written from the patched TAP source.
+     - Equivalence of the ECO netlist with the patched RTL; bench ``registers`` and ``tap`` and the
+       TAP chain bench on the ECO netlist; the views' readers against the patched sources.
+   * - E11
+     - minor
+     - Spare flops that are unclocked and off the chains would break the rule that every flop but the
+       TAP state is a scan flop on a chain, and the chain check would fail them.
+     - Spare flops are scan flops like any other: data input tied low, scan enable and a nearby clk
+       leaf connected, no dont_touch, stitched into the chains and counted in the balance, and listed
+       with the new flops under the frozen clock tree's exceptions.
+     - Chain check and scan shift simulation of the ECO layout.
+   * - E12
+     - minor
+     - Sign-off's DRC draws 126 of the die's 630 windows, and the ECO's edits are local and scattered,
+       so one draw may miss every window that the ECO touched.
+     - Two more draws with other seeds on the ECO layout, and a count of the windows holding an added,
+       removed or resized cell or a rerouted wire that the three draws covered.
+     - The ECO's run record.

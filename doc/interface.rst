@@ -46,7 +46,9 @@ Token and output streams follow the AXI4-Stream rules: a transfer happens in a c
 and ready are both high, and ``m_axis_tvalid``, once high, stays high with its data stable until the
 beat is taken. ``s_axis_tready`` may change in any cycle. The block never waits for
 ``s_axis_tvalid`` before raising ``s_axis_tready``, nor for ``m_axis_tready`` before raising
-``m_axis_tvalid``.
+``m_axis_tvalid``. An encoder reset (``rst_n``, or a BIST run with TEST_SETUP bit 10) is the one
+exception to the output rule: it drops a beat that is waiting, so ``m_axis_tvalid`` falls without a
+transfer, and the next beat starts a new stream.
 
 Register port
 =============
@@ -54,7 +56,8 @@ Register port
 The register port uses a four-phase handshake on ``cfg_clk``:
 
 1. The host sets ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` and raises ``cfg_req``. It holds them
-   stable until ``cfg_ack`` rises.
+   stable until ``cfg_ack`` rises, and in any case while ``cfg_req`` is high and ``cfg_ack`` low, also
+   in ``cfg_rst_n``.
 2. The block performs the access in the clk domain and raises ``cfg_ack``. For a read,
    ``cfg_rdata`` holds the data while ``cfg_ack`` is high. For a write and while ``cfg_ack`` is low,
    ``cfg_rdata`` is zero.
@@ -101,6 +104,7 @@ the ports:
 
 - every block whose first token is taken before ``cfg_req`` of the write rises uses the old value,
 - every block whose first token is taken after ``cfg_ack`` of the write rises uses the new value,
+  until the next write or ``rst_n``,
 - a block whose first token is taken in between may use either.
 
 A block that is open when its limit is lowered below its token count is not closed by the write:
@@ -177,7 +181,9 @@ BIST sequence
    ``s_axis_tready`` low. The blocks in flight drain to the output. Output bits of the open stream
    that do not fill a beat stay in the packer. If TEST_SETUP bit 10 is set, the encoder is reset at
    once instead, for an output that never drains: tokens and output bits held in the block are
-   dropped as on ``rst_n``, and the next output beat starts a new stream.
+   dropped as on ``rst_n``, and the next output beat starts a new stream. The token source must then
+   start a new stream too, because the tokens that follow may not refer back to data that was
+   dropped, or the new output stream does not decode.
 3. Once the encoder is idle the run starts (*running*): the SRAM select changes, every SRAM enable is
    held off for 16 cycles, and March C- runs on the enabled SRAMs. At the end the select changes back
    and the enables are held off for 16 cycles again.
@@ -209,7 +215,9 @@ cfg_rst_n    cfg_clk   The front end drops its request and ``cfg_ack``. The clk 
                        access that it had started and returns to idle when it sees the request low.
                        A request that was not yet acknowledged is lost and must be repeated. A write
                        that the clk side had started takes effect, so a BLOCK_LIMIT write cut off by
-                       ``cfg_rst_n`` leaves the old or the new value.
+                       ``cfg_rst_n`` leaves the old or the new value. Which one is settled within
+                       three ``cfg_clk`` cycles of ``cfg_rst_n`` rising, and every block whose first
+                       token is taken after that uses the value that a read then returns.
 trst_n       tck       The TAP goes to Test-Logic-Reset at once, with or without ``tck``, with
                        IDCODE selected and TEST_SETUP at its reset value. The BIST request drops,
                        so a running BIST stops, the block resumes traffic as in step 5, and

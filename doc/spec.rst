@@ -176,6 +176,9 @@ Every stream must decode with zlib (raw Deflate) into the data that its tokens d
 Performance
 ===========
 
+The token rate and the workload figures below are stated at the reset value of BLOCK_LIMIT (4,096).
+The header latency rule and the short-block bound hold at every limit.
+
 **Token rate.** ``s_axis_tready`` is high whenever a free word exists in the token ring, a cleared
 histogram is free for the current block, no histogram clear is running and no BIST run holds the
 port. It falls only while the output is stalled, while coded tokens average more than 32 bits each
@@ -186,7 +189,7 @@ cycles: the one in which the block's last token is taken, and the one in which t
 last code bit leaves on ``m_axis``. The previous block is the one before it on the output, in the
 same stream or not. A bit leaves in the cycle in which the beat that holds it is taken
 (``m_axis_tvalid`` and ``m_axis_tready``). The header's last bit is the last bit of its run-length
-coded lengths. For full blocks at full rate the count starts at the block's last token. After the
+coded lengths. For blocks of 4,096 tokens at full rate the count starts at the block's last token. After the
 header, the block's tokens are coded at two per cycle.
 
 **Short blocks.** One header builder serves every block, and a block's histogram is released only
@@ -197,8 +200,7 @@ being offered.
 
 With BLOCK_LIMIT below 2,048, blocks that close on their limit are short blocks too, and the bound
 is the token rate that such a stream is guaranteed. For blocks of k tokens it allows k / 2,048
-tokens a cycle in the long run (0.25 at a limit of 512, 0.5 at 1,024, 1.0 at 2,048). The header
-latency rule holds at every limit.
+tokens a cycle in the long run (0.25 at a limit of 512, 0.5 at 1,024, 1.0 at 2,048).
 
 **Workload figures.** The testbench's sustained workload (several streams on near-uniform data that
 uses every symbol, every block full or stream-ending with at least 2,000 tokens, output never
@@ -435,9 +437,12 @@ Test
 
 **Scan.** Every flop but the TAP state is a scan flop (SDFH, QN only, so chains invert) in 24 chains,
 stitched in placement order after the first global placement, the longest within 2% of the
-shortest. The ECO of revision 2 keeps that rule: its new flops and its spare flops (data input tied
-low, kept for later metal-only fixes) are scan flops on the clk tree, stitched into the chains
-beside the cells they sit among, and counted in the chains' balance. A ``DLLx1`` lockup latch goes wherever a chain passes from one clock to another, and no
+shortest. The ECO of revision 2 keeps that rule: its new flops and its spare flops are scan flops on
+the clk tree, each stitched into one of the chains nearest to it that still has room, so that the
+balance holds. The spare cells (spare flops with their data input tied low, and small gates with
+tied inputs) are the one exception to the rule that every cell serves the function. A block that is
+opened below M1 for the last time needs them for later metal-only fixes, so the ECO places them in
+clusters over the standard-cell area. Their count, kinds and spacing are in the integration notes. A ``DLLx1`` lockup latch goes wherever a chain passes from one clock to another, and no
 chain ends on a synchronizer's first stage. In ``test_mode`` the SRAM wrappers bypass the arrays so
 that no unknown value reaches a scan flop, and the clock gates' test enable follows ``scan_en``.
 
@@ -467,9 +472,17 @@ layout, and it is the released design from release 1.2 on:
   can tell the revisions apart.
 
 Everything else is revision 1's: the token and output formats, the code construction, the header
-latency rule, the short-block bound, the counters, BIST, the TAP's other registers, the resets, the
-outline, pins, power grid and floorplan. At the reset value of 4,096 revision 2 encodes every token
-stream exactly as revision 1 does.
+latency rule, the short-block bound, the counters, BIST, the TAP's other registers, the outline,
+pins, power grid and floorplan. The resets act as before, with two additions in the interface
+document: ``rst_n`` returns BLOCK_LIMIT to 4,096, and a BLOCK_LIMIT write cut off by ``cfg_rst_n``
+settles to one value. At the reset value of 4,096 revision 2 encodes every token stream exactly as
+revision 1 does, and the token rate and workload figures of *Performance* are stated at that value.
+A lower limit trades token rate, within the short-block bound, and compression for an earlier start
+of each block's output. That trade is the purpose of the register.
+
+The hand-off views of release 1.2 on (GDS, abstract, timing models, netlists, scan and TAP
+descriptions, BIST procedures) are built from the ECO layout and the patched sources, so that the
+BSDL and the procedures carry IDCODE version 2 and the new scan chains.
 
 An ECO leaves revision 1's files alone. The RTL and test changes are patches in ``eco/``, which the
 build applies to copies of ``rtl/``, ``tb/``, ``model/`` and ``tests/cases/``. A script on the
