@@ -21,3 +21,17 @@ $(ECO_SRC)/applied: $(ECO)/src.inputs
 
 eco-sources: $(ECO_SRC)/applied
 .PHONY: eco-sources
+
+# Synthesis of the patched RTL with revision 1's script and settings
+ECO_RTL = $(shell cat $(ECO_RTL_LIST) 2>/dev/null)
+
+$(ECO)/synth/inputs: $(ECO_SRC)/applied FORCE
+	$(call stamp,$(ECO_RTL_LIST) $(ECO_RTL) tools/synth.tcl $(SDC),MACROS)
+
+$(ECO)/synth/dhe.v: $(ECO)/synth/inputs
+	@mkdir -p $(@D)
+	SYNTH_DIR=$(@D) RTL_LIST=$(ECO_RTL_LIST) SDC_FILE=constraints/func.sdc NUM_THREADS=$(THREADS) \
+	    $(SYNTHESIZE) > $(@D)/log.txt 2>&1 || { tail -20 $(@D)/log.txt; exit 1; }
+
+eco-synth: $(ECO)/synth/dhe.v
+.PHONY: eco-synth
