@@ -114,6 +114,9 @@ define layout
 	@if grep -E $(LAYOUT_FAILURES) $(@D)/log.txt; then echo "$(1): the log above shows a failure"; rm -f $@; exit 1; fi
 endef
 
+# The layout steps. LAYOUT_GIVEN=1 leaves them out, so that the checks and views can run on a
+# layout that was made elsewhere, such as the ECO layout of revision 2, without remaking it.
+ifeq ($(LAYOUT_GIVEN),)
 # Synthesis
 $(FLOW)/1_synth/inputs: FORCE
 	$(call stamp,$(RTL_LIST) $(RTL) tools/synth.tcl $(SDC),MACROS)
@@ -151,6 +154,8 @@ $(FLOW)/5_place/inputs: $(FLOW)/4_grid/dhe.odb FORCE
 
 $(FLOW)/5_place/dhe.odb: $(FLOW)/5_place/inputs
 	$(call layout,flow/place.tcl,INPUT_DB=$(FLOW)/4_grid/dhe.odb SDC_FILE=constraints/func.sdc)
+
+endif
 
 # CI: the flow through global placement, its floorplan and scan targets, and the check's own bad case
 ci-flow: $(FLOW)/5_place/dhe.odb
@@ -200,11 +205,14 @@ ci-early: $(FLOW)/5_place/dhe.odb
 # Scan chains, lockup latches, scan ports and the scan enable tree
 export SCAN_CHAINS SCAN_BAND SCAN_ENABLE_FANOUT
 
+ifeq ($(LAYOUT_GIVEN),)
 $(FLOW)/6_stitch/inputs: $(FLOW)/5_place/dhe.odb FORCE
 	$(call stamp,$< flow/scan_stitch.tcl $(SDC) $(FLOW_COMMON),$(FLOW_SETTINGS) SCAN_CHAINS SCAN_BAND SCAN_ENABLE_FANOUT)
 
 $(FLOW)/6_stitch/dhe.odb: $(FLOW)/6_stitch/inputs
 	$(call layout,flow/scan_stitch.tcl,INPUT_DB=$(FLOW)/5_place/dhe.odb SDC_FILE=constraints/func.sdc)
+
+endif
 
 # Chain targets on the stitched design, and on a stitch that breaks each of them
 check-chains: $(FLOW)/6_stitch/dhe.odb
@@ -220,6 +228,7 @@ check-chains-fails:
 	    || { echo "check_floorplan.py missed a chain fault of tests/cases/chains_bad.def"; exit 1; }
 	@echo "check_floorplan.py fails tests/cases/chains_bad.def as it should"
 
+ifeq ($(LAYOUT_GIVEN),)
 # Clock trees, the constraints behind them, setup and hold repair
 export CTS_WIRE_LAYER CTS_BUFFERS CTS_MAX_SKEW CTS_MAX_SLEW CTS_MAX_SINK_SLEW CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
     SRAM_CLOCK_BUFFER SETUP_MARGIN HOLD_MARGIN
@@ -285,6 +294,8 @@ $(FLOW)/final/dhe.png: $(FLOW)/final/dhe.odb flow/image.tcl
 	    IMAGE_LAYERS="M2 M3 M4 M5 M6 M7" openroad -threads $(THREADS) -exit flow/image.tcl > $(FLOW)/final/image.log 2>&1 \
 	    || { tail -5 $(FLOW)/final/image.log; exit 1; }
 	@test -s $@
+
+endif
 
 layout: $(FLOW)/final/dhe.gds $(FLOW)/final/dhe.png
 

@@ -35,3 +35,26 @@ $(ECO)/synth/dhe.v: $(ECO)/synth/inputs
 
 eco-synth: $(ECO)/synth/dhe.v
 .PHONY: eco-synth
+
+# A tree for the checks and views of the ECO layout
+# It holds the patched rtl/, tb/, model/ and tests/cases/, links to every other file of the project,
+# and a build folder whose final layout and chain table are the ECO's. The project's own checks and
+# views then run there unchanged, with LAYOUT_GIVEN=1 so that nothing remakes the layout.
+ECO_TREE = $(ECO)/tree
+ECO_FINAL = $(ECO)/layout/final
+ECO_LINKED = Makefile design.json constraints doc eco flow runs signoff tools
+ECO_TREE_MAKE = $(MAKE) --no-print-directory -C $(ECO_TREE) LAYOUT_GIVEN=1
+
+$(ECO_TREE)/ready: $(ECO_SRC)/applied
+	rm -rf $(ECO_TREE) && mkdir -p $(ECO_TREE)/tests $(ECO_TREE)/build/flow/6_stitch
+	for name in rtl tb model; do ln -s $(abspath $(ECO_SRC))/$$name $(ECO_TREE)/$$name; done
+	for name in $(ECO_LINKED); do ln -s $(CURDIR)/$$name $(ECO_TREE)/$$name; done
+	for name in $(filter-out cases,$(notdir $(wildcard tests/*))); do ln -s $(CURDIR)/tests/$$name $(ECO_TREE)/tests/$$name; done
+	ln -s $(abspath $(ECO_SRC))/tests/cases $(ECO_TREE)/tests/cases
+	ln -s $(abspath $(ECO_FINAL)) $(ECO_TREE)/build/flow/final
+	ln -s $(abspath $(ECO_FINAL))/chains.txt $(ECO_TREE)/build/flow/6_stitch/chains.txt
+	ln -s $(abspath $(ECO_FINAL))/dhe.odb $(ECO_TREE)/build/flow/6_stitch/dhe.odb
+	touch $@
+
+eco-tree: $(ECO_TREE)/ready
+.PHONY: eco-tree
