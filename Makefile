@@ -11,7 +11,7 @@ export PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 SHELL = bash
 .SHELLFLAGS = -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all ci ci-model ci-sources ci-flow ci-equivalence ci-early ci-scan check-floorplan check-floorplan-fails check-chains \
+.PHONY: all ci ci-model ci-sources ci-eco ci-flow ci-equivalence ci-early ci-scan check-floorplan check-floorplan-fails check-chains \
     check-chains-fails layout timing views signoff signoff-checks FORCE
 
 FLOW = build/flow
@@ -27,7 +27,7 @@ all: ci-flow
 # The model and source checks run beside the flow, and the three steps on the placed design run beside
 # each other after it. Every step logs to build/ci and runs even after another has failed, but a step
 # after a failed flow is counted as failed without running.
-CI_STEPS = ci-model ci-sources ci-flow ci-equivalence ci-early ci-scan
+CI_STEPS = ci-model ci-sources ci-eco ci-flow ci-equivalence ci-early ci-scan
 CI_AFTER_FLOW = ci-equivalence ci-early ci-scan
 CI_LOGS = build/ci
 
@@ -94,6 +94,15 @@ ci-model:
 ci-sources:
 	signoff run signoff/dhe.toml --only lock,design,bench,mutants,coverage -D flow=build/no_layout \
 	    --out build/signoff/sources -j $(SOURCES_JOBS)
+
+# Revision 2: the patches applied to copies, the patched model's tests and cases, and the ECO's sign-off
+# configuration on the patched sources
+ECO_SOURCES_JOBS = 4
+ci-eco:
+	$(MAKE) --no-print-directory eco-sources
+	cd build/eco/src && python3 -m pytest -q model && python3 model/gen_cases.py --check
+	signoff run signoff/dhe_eco.toml --only lock,design,bench -D flow=build/no_layout -D eco=build/no_layout \
+	    --out build/signoff/eco_sources -j $(ECO_SOURCES_JOBS)
 
 # Content stamps
 # A stage runs again when the content of its inputs or settings changes, not their dates: the stamp is

@@ -111,6 +111,31 @@ trst_n       takes the TAP to Test-Logic-Reset and drops the BIST request, so a 
 cycles with ``tms`` high, before a BIST result can be trusted. *Ports, registers and test* gives the
 full behaviour of each reset.
 
+Block limit
+===========
+
+Revision 2 adds BLOCK_LIMIT (register 0x0A), which sets the number of tokens at which a block closes,
+from 1 to 4,096. A block's output can start only after its last token, so at the reset value of
+4,096 a stream's first output waits for at least 4,096 tokens. Software that needs a stream's output
+early can set a lower limit for that instance, at some cost in compression and in token rate. The
+limit is set per instance, and a write takes effect for the blocks whose first token is taken after
+``cfg_ack`` of the write rises (*Ports, registers and test*). Blocks of at least 2,048 tokens keep
+the full rate. Below that the short-block bound of the specification applies, which guarantees,
+with the output never stalled:
+
+=============  ==============  =============================
+BLOCK_LIMIT    Tokens a cycle  Tokens a second at 850 MHz
+=============  ==============  =============================
+2,048 or more  1.0             850 million
+1,024          0.5             425 million
+512            0.25            212 million
+=============  ==============  =============================
+
+The rate in the table is the bound's long-run figure for a stream of blocks that all close on the
+limit. The block itself may take tokens faster, and a stream's last block is shorter. Revision 1
+(release 1.1) has no such register: a read of 0x0A returns 0 there, and ID reads
+``32'h44484501``.
+
 Port budgets
 ============
 

@@ -74,6 +74,7 @@
     "files": [
       "build/eco/src/tb/dhe_fault_pkg.sv",
       "build/eco/src/tb/dhe_tb_report.sv",
+      "build/eco/src/tb/dhe_tb_inflate.sv",
       "build/eco/src/tb/dhe_tb_streams.sv",
       "build/eco/src/tb/dhe_tb_cfg_host.sv",
       "build/eco/src/tb/dhe_tb_tap_host.sv",

@@ -181,12 +181,14 @@ The test command, which CI runs through `.ci/run`, is:
 make ci
 ```
 
-It runs six steps, each also a target of its own: the model's tests (`ci-model`),
-`signoff run signoff/dhe.toml --only lock,design,bench,mutants,coverage` (`ci-sources`), the flow
+It runs seven steps, each also a target of its own: the model's tests (`ci-model`),
+`signoff run signoff/dhe.toml --only lock,design,bench,mutants,coverage` (`ci-sources`), revision 2's
+patches applied to copies with the patched model's tests and
+`signoff run signoff/dhe_eco.toml --only lock,design,bench` (`ci-eco`), the flow
 through global placement with the floorplan check (`ci-flow`), the equivalence proof of the placed
 netlist (`ci-equivalence`), `signoff run --early` on the placed DEF (`ci-early`), and the scan
-stitching with the chain check and the scan shift and reset simulations (`ci-scan`). The model and
-source steps run beside the flow, and the last three start together once the flow has passed. A step
+stitching with the chain check and the scan shift and reset simulations (`ci-scan`). The model,
+source and revision 2 steps run beside the flow, and the last three start together once the flow has passed. A step
 after a failed flow is not run and counts as failed. Each step writes its output to
 `build/ci/STEP.log`, and at the end the logs are printed in step order, followed by a table of results
 and times and a line that counts the steps passed and failed. CI is sized for 15 cores and 47 GB: the
