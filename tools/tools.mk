@@ -8,6 +8,7 @@ SIMULATE = poppy sim
 
 # Layout commands of laypnr's own, sourced by the flow's steps where they exist
 export LAYOUT_HOOKS = $(CURDIR)/tools/layout_hooks.tcl
+export ECO_HOOKS = $(CURDIR)/tools/eco_hooks.tcl
 
 # Messages after which a layout step counts as failed: a constraint that names nothing or the wrong kind
 # of port, an exception left empty, a port without a delay, an unconstrained endpoint
