@@ -58,3 +58,64 @@ $(ECO_TREE)/ready: $(ECO_SRC)/applied
 
 eco-tree: $(ECO_TREE)/ready
 .PHONY: eco-tree
+
+# Cone transfer: the changed registers' cones of the patched netlist, brought into the frozen final
+# netlist, and that netlist proved against the patched RTL
+$(ECO)/cones/inputs: $(ECO)/synth/dhe.v $(FLOW)/final/dhe.odb FORCE
+	$(call stamp,$(ECO)/synth/dhe.v $(FLOW)/final/dhe.v eco/cones.py,)
+
+$(ECO)/cones/change.json: $(ECO)/cones/inputs
+	python3 eco/cones.py --frozen $(FLOW)/final/dhe.v --new $(ECO)/synth/dhe.v --out $(@D) > $(@D)/log.txt 2>&1 \
+	    || { tail -20 $(@D)/log.txt; exit 1; }
+	@grep '^cones: cells_added' $(@D)/log.txt
+
+ECO_PROOF_DIR = $(shell mkdir -p build/eco && realpath build)/eco/cones_proof
+$(ECO)/cones_proof/passed: $(ECO)/cones/change.json
+	@mkdir -p $(ECO)/cones_proof
+	$(call equivalence,$(ECO_PROOF_DIR),$(ECO)/cones/dhe_patched.v,$(ECO)/synth/stages,$(ECO_RTL_LIST))
+	touch $@
+
+eco-cones: $(ECO)/cones_proof/passed
+.PHONY: eco-cones
+
+# ECO stages on the frozen final database, each from the one before
+# Spares: 1% of the placed cells in clusters, kept 3 um clear of macros and the keep-out. The repair
+# after the tree's new leaves takes at most two rounds.
+SPARE_SHARE = 0.01
+SPARE_CLEARANCE = 3
+ECO_REPAIR_ROUNDS = 2
+ECO_LAYOUT = $(ECO)/layout
+ECO_COMMON = eco/common.tcl eco/change_list.py flow/load.tcl flow/corners.tcl tools/layout_hooks.tcl tools/eco_hooks.tcl $(SDC)
+ECO_STAGE_SETTINGS = $(FLOW_SETTINGS) CTS_CLUSTER_SIZE SCAN_CHAINS SPARE_SHARE SPARE_CLEARANCE ECO_REPAIR_ROUNDS MACRO_HALO MIN_ROUTING_LAYER \
+    MAX_ROUTING_LAYER SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN CAP_MARGIN FILL_CELLS ROUTE_ITERATIONS
+export SCAN_CHAINS SPARE_SHARE SPARE_CLEARANCE ECO_REPAIR_ROUNDS MACRO_HALO FILL_CELLS ROUTE_ITERATIONS SETUP_MARGIN \
+    HOLD_MARGIN SLEW_MARGIN CAP_MARGIN
+
+# $(1) stage, $(2) script, $(3) previous database
+define eco_stage
+$(ECO_LAYOUT)/$(1)/inputs: $(3) $(ECO)/cones/change.json FORCE
+	$$(call stamp,$(3) $(ECO)/cones/change.json $(2) $(ECO_COMMON),$(ECO_STAGE_SETTINGS))
+
+$(ECO_LAYOUT)/$(1)/dhe.odb: $(ECO_LAYOUT)/$(1)/inputs
+	$$(call layout,$(2),INPUT_DB=$(3) CHANGES=$(ECO)/cones/change.json)
+endef
+
+$(eval $(call eco_stage,1_logic,eco/logic.tcl,$(FLOW)/final/dhe.odb))
+$(eval $(call eco_stage,2_spares,eco/spares.tcl,$(ECO_LAYOUT)/1_logic/dhe.odb))
+$(eval $(call eco_stage,3_scan,eco/scan.tcl,$(ECO_LAYOUT)/2_spares/dhe.odb))
+$(eval $(call eco_stage,4_clock,eco/clock.tcl,$(ECO_LAYOUT)/3_scan/dhe.odb))
+$(eval $(call eco_stage,5_route,eco/route.tcl,$(ECO_LAYOUT)/4_clock/dhe.odb))
+$(eval $(call eco_stage,final,eco/final.tcl,$(ECO_LAYOUT)/5_route/dhe.odb))
+
+$(ECO_FINAL)/dhe.gds: $(ECO_FINAL)/dhe.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $(ECO_FINAL)/dhe.def $@ > $(ECO_FINAL)/gds.log 2>&1 || { tail -20 $(ECO_FINAL)/gds.log; rm -f $@; exit 1; }
+	@tail -1 $(ECO_FINAL)/gds.log
+
+$(ECO_FINAL)/dhe.png: $(ECO_FINAL)/dhe.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(ECO_FINAL)/dhe.def IMAGE=$@ IMAGE_WIDTH=700 IMAGE_DENSITY=0 \
+	    IMAGE_LAYERS="M2 M3 M4 M5 M6 M7" openroad -threads $(THREADS) -exit flow/image.tcl > $(ECO_FINAL)/image.log 2>&1 \
+	    || { tail -5 $(ECO_FINAL)/image.log; exit 1; }
+	@test -s $@
+
+eco-layout: $(ECO)/cones_proof/passed $(ECO_FINAL)/dhe.gds $(ECO_FINAL)/dhe.png
+.PHONY: eco-layout
