@@ -492,8 +492,9 @@ views: layout
 	@for case in $(VIEW_CASES); do tail -1 $(VIEWS)/check/$$case.txt | sed 's/^/  /'; done
 	@ls $(VIEW_FILES)
 
-# Sign-off: the layout to GDS, the hand-off views, the project's own checks on the final design, then
-# the whole sign-off run
+# Sign-off: release 1.1's layout to GDS and revision 2's ECO on it, the project's own checks and the
+# hand-off views on the ECO layout, then the whole sign-off run of both configurations. Each run is
+# made whatever the other's verdict.
 FINAL_CHECKS = build/checks_final
 signoff-checks: $(FLOW)/final/dhe.gds
 	python3 flow/check_floorplan.py --stitched $(FLOW)/final/dhe.def
@@ -503,9 +504,12 @@ signoff-checks: $(FLOW)/final/dhe.gds
 	$(MAKE) --no-print-directory check-chain-description check-chain-description-fails check-tap-procedure \
 	    check-tap-procedure-fails tap-chain-gate
 
-signoff: layout signoff-checks
-	$(MAKE) --no-print-directory views
-	signoff run signoff/dhe.toml -j $(SIGNOFF_JOBS)
+signoff: layout eco-layout
+	$(MAKE) --no-print-directory eco-frozen-except eco-checks eco-views
+	status=0; \
+	signoff run signoff/dhe.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/dhe_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
+	exit $$status
 
 # Gate-level checks of the stitched netlist, and the power and IR drop of the workload and of BIST on the
 # final netlist; the includes come last, so that their first target is not the default

@@ -119,3 +119,48 @@ $(ECO_FINAL)/dhe.png: $(ECO_FINAL)/dhe.odb flow/image.tcl
 
 eco-layout: $(ECO)/cones_proof/passed $(ECO_FINAL)/dhe.gds $(ECO_FINAL)/dhe.png
 .PHONY: eco-layout
+
+# The frozen table's exceptions, committed in signoff/dhe_eco_frozen.toml, against the change list
+$(ECO)/frozen_except.toml: $(ECO)/cones/change.json eco/frozen_except.py
+	python3 eco/frozen_except.py $< $@
+
+eco-frozen-except: $(ECO)/frozen_except.toml
+	@cmp -s $< signoff/dhe_eco_frozen.toml \
+	    || { echo "signoff/dhe_eco_frozen.toml differs from the change list's exceptions in $<"; exit 1; }
+	@echo "signoff/dhe_eco_frozen.toml matches the change list"
+.PHONY: eco-frozen-except
+
+# The project's checks and the hand-off views on the ECO layout, in the tree
+eco-checks: $(ECO_TREE)/ready $(ECO_FINAL)/dhe.gds
+	$(ECO_TREE_MAKE) signoff-checks
+
+eco-views: $(ECO_TREE)/ready $(ECO_FINAL)/dhe.gds $(ECO_FINAL)/dhe.png
+	$(ECO_TREE_MAKE) views
+	$(MAKE) --no-print-directory eco-views-version-fails
+
+# Revision 1's TAP views against the ECO: a BSDL and BIST procedures written from rtl/ carry IDCODE
+# version 1, so the procedure of a good die must fail on the ECO netlist at its IDCODE scan, and the
+# BSDL must fail against the patched TAP.
+ECO_VERSION1 = $(ECO)/version1
+ECO_HANDOFF_DESIGN = $(ECO_TREE)/build/handoff/design/dhe.v
+eco-views-version-fails: $(ECO_TREE)/ready $(READERS)/env/ready
+	rm -rf $(ECO_VERSION1) && mkdir -p $(ECO_VERSION1)
+	python3 tests/handoff/tap_description.py $(ECO_VERSION1) --tap rtl/dhe_tap.sv --package rtl/dhe_pkg.sv \
+	    --bist-cycles $(BIST_CYCLES) --fault $(FAULT_SRAM):$(FAULT_ADDRESS) --instances $(CHAIN_INSTANCES) \
+	    --fault-instance $(CHAIN_FAULT_INSTANCE) > $(ECO_VERSION1)/description.log
+	@if $(GATE_SIMULATE) $(ECO_HANDOFF_DESIGN) tests/handoff/tap_player_tb.sv --top tap_player_tb \
+	    +procedure=$(ECO_VERSION1)/dhe_bist_good.svf > $(ECO_VERSION1)/player.log 2>&1; then \
+	    grep -E '^PROCEDURE' $(ECO_VERSION1)/player.log; echo "revision 1's procedure passed on the ECO netlist"; exit 1; fi
+	@grep -E '^(MISMATCH|PROCEDURE)' $(ECO_VERSION1)/player.log | sed 's/^/  bad case: /' | cut -c1-160
+	@grep -q '^MISMATCH .*tdo read 1de50001' $(ECO_VERSION1)/player.log \
+	    || { echo "revision 1's procedure did not fail on the IDCODE scan"; exit 1; }
+	cp $(ECO_TREE)/build/views/dhe_scan.stil $(ECO_TREE)/build/views/dhe_scan_cells.csv $(ECO_VERSION1)/
+	@if $(READERS_PYTHON) tests/handoff/read_views.py $(ECO_VERSION1) --tap $(ECO_SRC)/rtl/dhe_tap.sv \
+	    --package $(ECO_SRC)/rtl/dhe_pkg.sv > $(ECO_VERSION1)/readers.txt; then \
+	    cat $(ECO_VERSION1)/readers.txt; echo "revision 1's BSDL passed against the patched TAP"; exit 1; fi
+	@grep '^FAIL' $(ECO_VERSION1)/readers.txt | sed 's/^/  bad case: /' | cut -c1-160
+	@test "$$(grep '^FAIL' $(ECO_VERSION1)/readers.txt | cut -d: -f1 | tr '\n' ,)" = "FAIL  bsdl idcode," \
+	    || { echo "read_views.py did not fail revision 1's BSDL on its IDCODE alone"; exit 1; }
+	@echo "revision 1's BSDL and procedure fail against the ECO as they should"
+
+.PHONY: eco-checks eco-views eco-views-version-fails

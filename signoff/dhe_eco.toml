@@ -1,6 +1,6 @@
 # Sign-off of dhe revision 2, the ECO on release 1.1's routed layout: the same limits of the
 # specification, the patched RTL and bench, the ECO layout, and what it must leave as it was.
-include = "signoff/dhe.limits.toml"
+include = ["signoff/dhe.limits.toml", "signoff/dhe_eco_frozen.toml"]
 name = "dhe-eco"
 design = "eco/design.json"
 
@@ -15,15 +15,14 @@ def = "$eco/layout/final/dhe.def"
 gds = "$eco/layout/final/dhe.gds"
 
 # What the ECO must leave as release 1.1 made it: ports, pins and their order, the outline, the place of
-# every cell of the start (the fillers that make room for new cells and the cells that the patch removes
-# are listed below), the clock tree (the new and spare flops join it at its leaves) and the supply
-# straps and vias on M8 and M9.
+# every cell of the start, the clock tree and the supply straps and vias on M8 and M9. The cells that the
+# patch removes and the new and spare flops, which join the clock tree at its leaves, are excepted in
+# signoff/dhe_eco_frozen.toml, which eco/frozen_except.py writes from the change list.
 [frozen]
 start = "$flow/final/dhe.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "V8", "M9"]
-except = []
-reason = "fillers give way to the ECO's cells, the patch removes the old gates of the cones it replaces, and the new and spare flops join the clk tree at its leaves"
+reason = "the patch removes the old gates of the cones that it replaces, and the new and spare flops join the clk tree at its leaves"
 
 # Goals of the ECO, set from the planned change before its first run. Synthesis of the patched RTL
 # gives 256 cells more than revision 1 (90,245 against 89,989), 76 of them flops. The changed cones
