@@ -133,14 +133,15 @@ eco-frozen-except: $(ECO)/frozen_except.toml
 # The project's checks and the hand-off views on the ECO layout, in the tree
 eco-checks: $(ECO_TREE)/ready $(ECO_FINAL)/dhe.gds
 	$(ECO_TREE_MAKE) signoff-checks
+	$(ECO_TREE_MAKE) check-bist-power check-bist-power-fails
 
 eco-views: $(ECO_TREE)/ready $(ECO_FINAL)/dhe.gds $(ECO_FINAL)/dhe.png
 	$(ECO_TREE_MAKE) views
 	$(MAKE) --no-print-directory eco-views-version-fails
 
 # Revision 1's TAP views against the ECO: a BSDL and BIST procedures written from rtl/ carry IDCODE
-# version 1, so the procedure of a good die must fail on the ECO netlist at its IDCODE scan, and the
-# BSDL must fail against the patched TAP.
+# version 1, so the procedure of a good die must fail on the ECO netlist at its IDCODE scan alone,
+# where the netlist answers 2de50001, and the BSDL must fail against the patched TAP.
 ECO_VERSION1 = $(ECO)/version1
 ECO_HANDOFF_DESIGN = $(ECO_TREE)/build/handoff/design/dhe.v
 eco-views-version-fails: $(ECO_TREE)/ready $(READERS)/env/ready
@@ -152,8 +153,9 @@ eco-views-version-fails: $(ECO_TREE)/ready $(READERS)/env/ready
 	    +procedure=$(ECO_VERSION1)/dhe_bist_good.svf > $(ECO_VERSION1)/player.log 2>&1; then \
 	    grep -E '^PROCEDURE' $(ECO_VERSION1)/player.log; echo "revision 1's procedure passed on the ECO netlist"; exit 1; fi
 	@grep -E '^(MISMATCH|PROCEDURE)' $(ECO_VERSION1)/player.log | sed 's/^/  bad case: /' | cut -c1-160
-	@grep -q '^MISMATCH .*tdo read 1de50001' $(ECO_VERSION1)/player.log \
-	    || { echo "revision 1's procedure did not fail on the IDCODE scan"; exit 1; }
+	@grep -q '^MISMATCH .*SDR 32: .*tdo read 2de50001' $(ECO_VERSION1)/player.log \
+	    && grep -q '^PROCEDURE FAIL: .* in 1 of ' $(ECO_VERSION1)/player.log \
+	    || { echo "revision 1's procedure did not fail on the IDCODE scan alone"; exit 1; }
 	cp $(ECO_TREE)/build/views/dhe_scan.stil $(ECO_TREE)/build/views/dhe_scan_cells.csv $(ECO_VERSION1)/
 	@if $(READERS_PYTHON) tests/handoff/read_views.py $(ECO_VERSION1) --tap $(ECO_SRC)/rtl/dhe_tap.sv \
 	    --package $(ECO_SRC)/rtl/dhe_pkg.sv > $(ECO_VERSION1)/readers.txt; then \

@@ -65,6 +65,8 @@ if {[info exists ::env(ECO_HOOKS)]} {
     if {$faults} {
         fail "$faults wiring faults"
     }
+} else {
+    record "Wiring faults: not checked, since ECO_HOOKS names no hook file"
 }
 
 set unrouted {}
