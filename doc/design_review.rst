@@ -194,8 +194,8 @@ that covers it. Where the cover is a run that has not yet been made, the README 
        ``cfg_ack`` low, also in ``cfg_rst_n``. The cut-off write settles to the old or the new value
        within three ``cfg_clk`` cycles of ``cfg_rst_n`` rising, and later blocks use the value read
        then. The new value holds until the next write or ``rst_n``.
-     - Bench ``limit_resets``: ``cfg_rst_n`` across a BLOCK_LIMIT write, a read after the release,
-       and the next blocks' sizes found from the output.
+     - Bench run ``resets`` (revision 2 part): ``cfg_rst_n`` across a BLOCK_LIMIT write, a read
+       after the release, and the next blocks' sizes found from the output.
    * - E2
      - blocks a target
      - The integration notes gave IDCODE ``32'h1DE50001`` and chains of 866 or 867 flops, and nothing
@@ -228,16 +228,16 @@ that covers it. Where the cover is a run that has not yet been made, the README 
        Revisions section also called the resets unchanged.
      - The token rate and the workload figures are stated at the reset value of 4,096, and a lower
        limit trades rate within the bound. Revisions names the two reset additions.
-     - Bench ``workload`` at 4,096 (1.0, header latency within 2,048) and a workload run at a limit
-       of 512 held to the bound and the header rule.
+     - Bench ``workload`` at 4,096 (1.0, header latency within 2,048), and case ``workload_512`` in
+       bench ``short_blocks`` held to the bound and the header rule.
    * - E6
      - minor
      - Already in revision 1: a BIST run with TEST_SETUP bit 10 while a beat waits on a stalled
        output drops the beat, so ``m_axis_tvalid`` falls without a transfer, which the port rules did
        not allow.
      - The interface document names the encoder reset as the one exception to the output rule.
-     - Bench ``bist`` (bit-10 run with the output stalled) and the revision 2 bit-10 run at a limit
-       of 1.
+     - Bench ``bist``: the bit-10 run with the output stalled, at 4,096 and (case ``limit_one``) at a
+       limit of 1.
    * - E7
      - minor
      - Already in revision 1: after a bit-10 run the tokens continue into a new output stream, and a
@@ -252,8 +252,8 @@ that covers it. Where the cover is a run that has not yet been made, the README 
        breaks the window rule at the ports for a token taken before ``cfg_req`` rose.
      - The limit is taken with each token as it enters the ingest FIFO and travels with it, and the
        open block keeps the limit of its first token.
-     - Bench runs with writes in mid-stream and while both histograms are held, boundaries found from
-       the output and held to the window.
+     - Bench ``registers`` (revision 2 part): writes in mid-stream and while both histograms are
+       held and a first token waits, boundaries found from the output and held to the window.
    * - E9
      - blocks a target
      - A BIST request at a limit of 1, and a bit-10 run at a limit of 1 with the output stalled: the
@@ -261,8 +261,9 @@ that covers it. Where the cover is a run that has not yet been made, the README 
        in the datapath would return to 4,096.
      - BLOCK_LIMIT lives with the registers, which only ``rst_n`` resets, and a limit of 1 closes
        every block on its first token, so the BIST close has nothing to close.
-     - Bench runs with BIST at limits 1 and 9 with blocks queued and a bit-10 run at 1 with the output
-       stalled, each followed by traffic checked bit for bit and a read of BLOCK_LIMIT.
+     - Bench ``bist`` (cases ``limit_bist`` and ``limit_one``): BIST at limits 1 and 9 with blocks
+       queued and a bit-10 run at 1 with the output stalled, each followed by traffic checked bit for
+       bit and a read of BLOCK_LIMIT.
    * - E10
      - blocks a target
      - ID and IDCODE are constants that synthesis folds into the register read multiplexer and the

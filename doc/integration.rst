@@ -168,8 +168,11 @@ instance 15 as the one that drives its ``tdo``. A scan therefore shifts out the 
 first, and chain position p, counted from ``tdo``, belongs to instance 15 - p. ``tdo`` changes on the
 falling edge of ``tck``, so the next instance samples it half a period later.
 
-Every instance reads the same IDCODE, ``32'h1DE50001``, until the integration sets the manufacturer
-field (bits 11:1). Capture-IR loads ``0001`` in each instance, so an instruction scan of the chain
+Every instance of release 1.2 (revision 2) reads the same IDCODE, ``32'h2DE50001``, with version 2
+in bits 31:28, until the integration sets the manufacturer field (bits 11:1). Release 1.1
+(revision 1) reads ``32'h1DE50001``. The ID register reads ``32'h44484502`` in revision 2 and
+``32'h44484501`` in revision 1, so that software tells the revisions apart too.
+Capture-IR loads ``0001`` in each instance, so an instruction scan of the chain
 reads ``64'h1111111111111111``.
 
 ===========  ========  ===========
@@ -213,8 +216,11 @@ encoder.
 Scan
 ====
 
-Each instance has 24 chains of 866 or 867 flops between ``scan_in`` and ``scan_out``, with 8 lockup
-latches where a chain passes from one clock to another. ``make handoff-descriptions`` writes the
+Each instance of release 1.2 has 24 chains of 866 to 883 flops (20,964 in all) between ``scan_in``
+and ``scan_out``, with 8 lockup latches where a chain passes from one clock to another. Release 1.1
+had 866 or 867 flops a chain; the ECO of revision 2 added its 76 new flops and 96 spare flops to the
+nearest chains with room (run r14). Chain lengths and order differ between the releases, so an
+accelerator's patterns must be generated from the views of the release that it places. ``make handoff-descriptions`` writes the
 chains of the final layout, traced from its DEF, and the TAP description into ``build/views/``:
 
 =============================  ==========================================================================
@@ -259,10 +265,47 @@ checks the test standard's rules, such as the mandatory boundary instructions, a
 been read by an ATPG tool. The BSDL of release 1.1 has no BOUNDARY_REGISTER statement, which the
 grammar requires; later commits write it as an empty cell table.
 
+Spare cells
+===========
+
+Release 1.2 holds 1,056 spare cells for later metal-only fixes, placed by the ECO of revision 2
+(run r14). The count is 1% of the routed layout's 105,214 logic cells, a common share for a block
+that is opened below M1 for the last time, in 96 clusters of 11 cells. The clusters stand on a square
+grid of 18.4 um pitch centred on the core, the widest pitch that still gives a spot to every cluster
+3 um clear of the core edge, the SRAM halos and the keep-out (98 spots, two skipped at an even step).
+A fix therefore finds a cluster about 13 um away or less from most places in the standard-cell area.
+
+=====================  =======  ==========================================================================
+Cell                   Each     Use and connection
+=====================  =======  ==========================================================================
+``INVx1``              2        inverter; input tied low
+``BUFx2``              1        buffer; input tied low
+``NAND2x1``            1        inputs tied low
+``NOR2x1``             1        inputs tied low
+``AOI21x1``            1        inputs tied high
+``OAI21x1``            1        inputs tied high
+``AO22x1``             1        two-input multiplexer with one of the inverters (the kit has no
+                                multiplexer cell); inputs tied high
+``SDFHx1``             1        scan flop: D tied low, scan enable and clock on a nearby ``clk`` leaf,
+                                stitched into a scan chain
+``TIELOx1``            1        the cluster's low tie
+``TIEHIx1``            1        the cluster's high tie
+=====================  =======  ==========================================================================
+
+A cluster's cells are named ``spare_N_KIND`` (``spare_12_nand``, ``spare_12_flop``), and the gates'
+outputs are free. The gates carry dont_touch, so that no later repair uses them by accident. The
+spare flop is a scan flop like any other: it shifts in its chain and captures its tied-low data
+input, so patterns see it, and a fix that uses it cuts its D from the tie. It is not dont_touch,
+which would keep the clock tree's tools off its clock net.
+
 Hand-off views
 ==============
 
-``make views`` writes the views of the final layout into ``build/views/``. It first brings the layout
+``make views`` writes the views of the final layout into ``build/views/``. From release 1.2 on, the
+released design is revision 2 on the ECO layout: ``make eco-views`` runs the same target on the ECO
+layout with the patched sources and writes the views into ``build/eco/tree/build/views/``, so that
+the BSDL, the STIL and the BIST procedures carry IDCODE version 2 and the new chains. It also shows
+that a BSDL and a BIST procedure written from revision 1's sources fail against the ECO netlist. It first brings the layout
 up to date (``make layout``), which reruns only the stages whose inputs changed, so from a clean
 checkout it runs the whole flow. The views of a layout in another folder are written with
 ``FLOW=folder``.
