@@ -190,3 +190,13 @@ path is an estimate. Placement runs use placement parasitics and ideal clocks.
      - n/a
      - n/a
      - `s04_view_readers.rst <s04_view_readers.rst>`_
+   * - r14
+     - ``2290c9b`` (revision 2 patches on release 1.1's layout)
+     - ECO on release 1.1's routed database to GDS, the project's checks and views on the ECO layout, whole sign-off of the ECO configuration with record (SIGNOFF PASS), two more DRC draws
+     - +26.9 / +26.9 (flow, extracted); +52.4 (sign-off)
+     - 0 / 0
+     - +7.5 ps at FF (flow); +7.28 ps (sign-off)
+     - 0
+     - 0 (router); sign-off DRC passes on three draws
+     - 90,235 synthesized, 106,440 besides taps and fillers (1,801 added, 1,056 of them spares; 270 removed)
+     - `r14_eco.rst <r14_eco.rst>`_

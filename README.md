@@ -7,11 +7,12 @@ ASAP7 at 850 MHz, with ten SRAMs, full scan, March C- BIST on every SRAM and an 
 the accelerator places it sixteen times. The specification is [doc/spec.rst](doc/spec.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst).
 
-<img src="runs/dhe_routed.png" width="600" alt="Routed dhe, signal layers M2 to M7">
+<img src="runs/r14_eco_routed.png" width="600" alt="Routed dhe after the revision 2 ECO, signal layers M2 to M7">
 
-The picture shows the signal layers of the layout of release 1.1 (run r13, the same layout as r12):
-the four token SRAMs around the keep-out (the empty square), the histogram and code-table register
-files at the west and east edges and the workspace SRAMs on the south edge.
+The picture shows the signal layers of the layout of revision 2, the ECO on release 1.1's layout
+(run r14): the four token SRAMs around the keep-out (the empty square), the histogram and
+code-table register files at the west and east edges and the workspace SRAMs on the south edge.
+Release 1.1's own layout is [runs/dhe_routed.png](runs/dhe_routed.png).
 
 ## Releases
 
@@ -21,12 +22,21 @@ Releases are named by their commit.
 |---|---|---|---|
 | 1.0 | `055a9f9`, record `298b90e` | SIGNOFF OPEN: power and IR drop open (release run r10) | first release |
 | 1.1 | `5c8523a` | SIGNOFF PASS (release run r13, also with the release bars) | the bump pattern and the limits' SRAM power entries (r11), the register port fix and the stronger bench (r12, s03), two bench tests from the seed 17 draw (r13) |
+| 1.2 | `2290c9b` | release run r15 not ended yet; the ECO configuration's whole run in the development folder ended SIGNOFF PASS (r14) | revision 2 as an ECO on release 1.1's layout: BLOCK_LIMIT (0x0A), ID and IDCODE at version 2, 1,056 spare cells (r14) |
 
 The power and IR rows that kept 1.0 open were listed as faults of the sign-off command. Their cause
 was the limits' SRAM power entries below zero, which the power check does not take, as its help
 states. The corrected limits give entries above zero, and with them both checks run (run r11).
 
 ## Verdict
+
+Release 1.2 (commit `2290c9b`, revision 2 on the ECO layout) is not yet signed off from a clean
+checkout: its release run (r15) had not ended when this was written. In the development folder, on
+the same commit's scripts, the ECO stages rebuilt from release 1.1's final database, the project's
+checks and hand-off views passed on the ECO layout, and a whole run of the ECO's sign-off
+configuration ended with **SIGNOFF PASS**: 29 checks passed, and antenna, rebuilt, levels, faults
+and record had nothing to judge (the run wrote the record) (run
+[runs/r14_eco.rst](runs/r14_eco.rst)).
 
 Release 1.1 (commit `5c8523a`) is signed off. A whole `make signoff` from a clean checkout beside
 the locked limits ended with **SIGNOFF PASS**: 29 checks passed, the record against
@@ -37,51 +47,58 @@ that of run r12, which wrote the record. A second clean-checkout run of the same
 release bars (`signoff run signoff/dhe.toml --release`) and also ended with SIGNOFF PASS, every
 sign-off figure unchanged (r13, section Release bars).
 
-The commits after `5c8523a` change no RTL, constraint or layout script: they add the reading of the
-BSDL and the STIL by outside parsers to `make views` (run s04), with the BSDL's empty
-BOUNDARY_REGISTER statement, and records.
+The commits after `5c8523a` change no file of revision 1's RTL, constraints or layout scripts: they
+add the reading of the BSDL and the STIL by outside parsers to `make views` (run s04), with the
+BSDL's empty BOUNDARY_REGISTER statement, revision 2 as patches in `eco/` with its ECO stages and its
+own sign-off configuration (r14), and records. `make layout` still rebuilds release 1.1's final
+database byte for byte (r14).
 
 ## Targets and results
 
-Figures from the release run r13 (commit `5c8523a`, the RTL of `c80b945`): the layout from
-synthesis, the project's checks, the hand-off views and a whole sign-off run, from a clean checkout.
-Figures without a sign-off check come from the flow and the project's own checks in the same run.
-Timing, power and IR drop rest on the typical-only SRAM views, so those figures are estimates.
+Figures of revision 2, the released design from release 1.2 on, from run r14 (commit `2290c9b`):
+the ECO on release 1.1's layout, the project's checks and views on the ECO layout, and a whole run
+of the ECO's sign-off configuration (`signoff/dhe_eco.toml`). Figures without a sign-off check come
+from the flow and the project's own checks in the same run. Timing, power and IR drop rest on the
+typical-only SRAM views, so those figures are estimates. Release 1.1's own figures are in
+[runs/r13_release.rst](runs/r13_release.rst).
 
 | Target | Specification | Measured | Judged by |
 |---|---|---|---|
-| Setup at SS, func and bist, 850 MHz | slack >= 0 | +63.5 ps (78 of 78 items) | sign-off |
-| Hold at SS and FF, all modes | slack >= 0 | +7.3 ps at FF | sign-off |
-| Clock slew at register pins | <= 60 ps at TT | 43.9 ps (44 of 44 items) | sign-off |
+| Setup at SS, func and bist, 850 MHz | slack >= 0 | +52.4 ps (78 of 78 items) | sign-off |
+| Hold at SS and FF, all modes | slack >= 0 | +7.28 ps at FF | sign-off |
+| Clock slew at register pins | <= 60 ps at TT | 46.9 ps, at a spare flop 31 um from its leaf buffer (44 of 44 items) | sign-off |
 | Slew, capacitance | Liberty limits | 25 of 25 items | sign-off |
-| Token rate, sustained workload | 1.0 token/cycle | 1.0 | sign-off |
-| Header latency | <= 2,048 cycles | 1,573 (worst workload block) | sign-off |
+| Token rate, sustained workload at BLOCK_LIMIT 4,096 | 1.0 token/cycle | 1.0 | sign-off |
+| Header latency | <= 2,048 cycles | 1,573 (worst workload block); 1,566 at BLOCK_LIMIT 512 | sign-off |
+| Token rate at BLOCK_LIMIT 512 | short-block bound (0.25 with the output free) | 0.366 | bench, printed |
 | Gate-level bench, BIST read through the TAP included | every run passes | 24 of 24 items on both netlists | sign-off |
 | BIST procedure and sixteen-instance TAP chain on the final netlist | pass | pass, with and without a failing SRAM | own check |
-| Size | about 50,000 cells planned (limit 100,000) | 89,979 synthesized, 104,909 placed besides taps and fillers, SRAMs not counted | sign-off |
+| ECO against release 1.1's layout | ports, pins, outline, placement, clock tree, M8 and M9 kept | 0 changes besides the listed exceptions; 1,801 cells added, 270 removed, 30 resized, 0 moved, 3,501 nets rerouted, all within the goals | sign-off |
+| Size | about 50,000 cells planned (limit 100,000) | 90,235 synthesized, 106,440 placed besides taps and fillers (1,056 spare cells among them), SRAMs not counted | sign-off |
 | SRAMs | 10 | 10 | sign-off |
-| Outline | 2:1, die 58,700 to 59,100 um2 | 343.2 x 171.6 um die, 58,893 um2 | sign-off |
-| Utilization | 53% of the core less the keep-out | 53.3% (own check); 52.7% of the whole core (sign-off's figure) | own check |
-| SLVT share | <= 32% of cells | 3.2% (3,318 of 104,909) | own check |
-| Scan | 24 chains within 2% | 24 chains of 866 or 867 flops, 8 lockup latches; shift simulation of the final netlist passes | own check |
+| Outline | 2:1, die 58,700 to 59,100 um2 | 343.2 x 171.6 um die, 58,893 um2 (release 1.1's) | sign-off |
+| Utilization | 53% of the core less the keep-out | 53.6% (own check) | own check |
+| SLVT share | <= 32% of cells | 3.1% (3,318 of 106,440) | own check |
+| Scan | 24 chains within 2% | 24 chains of 866 to 883 flops (1.96%), 8 lockup latches; shift simulation of the final netlist passes | own check |
 | Routing | signals M1 to M7 | M2 to M7, no marker | sign-off |
-| Power, workload | (none) | 56.69 mW at SS, SRAMs at the views' power plus the limits' entries | sign-off |
-| Static IR drop at sign-off's SRAM load | <= 2.4% at SS | 2.05% VDD, 1.69% VSS (5 of 5 and 2 of 2 items) | sign-off |
-| Static IR drop, workload, specification's SRAM powers | <= 2.4% at SS | 1.67% VSS, 1.34% VDD | own check |
-| Static IR drop, BIST on all SRAMs | <= 2.4% at SS | 1.68% VSS, 1.32% VDD; BIST draws 44.3 mW against the workload's 50.4 mW | own check |
+| Power, workload | (none) | 56.89 mW at SS, SRAMs at the views' power plus the limits' entries | sign-off |
+| Static IR drop at sign-off's SRAM load | <= 2.4% at SS | 2.05% VDD, 1.69% VSS (2 of 2 items) | sign-off |
+| Static IR drop, workload, specification's SRAM powers | <= 2.4% at SS | 1.68% VSS, 1.34% VDD | own check |
+| Static IR drop, BIST on all SRAMs | <= 2.4% at SS | 1.69% VSS, 1.32% VDD; BIST draws 44.42 mW against the workload's 50.60 mW | own check |
 | Clock-domain crossings | every one named | 16 of 16 items | sign-off |
 | Coverage | 90% lines and branches | 99.6% lines, 99.3% branches | sign-off |
-| Mutants | 85% of 30, 70% of 20 control | 29 of 30 and 19 of 20 caught (default draw); seeds 7, 11, 13, 17 and 19 pass too | sign-off |
-| Equivalence, final netlist to RTL | proved | 6 of 6 items; rtl proof 6 of 6 | sign-off |
-| DRC, LVS | clean | both pass (DRC on 126 of the die's 630 windows, and on two other draws of r12) | sign-off |
-| Timing models against the block | within 5 ps on every port | 3.95 ps at SS, 3.52 ps at FF (8 of 8 models) | own check |
+| Mutants | 85% of 30, 70% of 20 control | 29 of 30 and 19 of 20 caught (default draw) | sign-off |
+| Equivalence, final netlist to RTL | proved | 6 of 6 items; rtl proof 6 of 6, both against the patched RTL | sign-off |
+| DRC, LVS | clean | both pass (DRC on 126 of the die's 630 windows, and on two other draws: 225 of the 459 windows that the ECO touched were checked, 234 were not) | sign-off |
+| Timing models against the block | within 5 ps on every port | 3.96 ps at SS, 3.53 ps at FF (8 of 8 models) | own check |
 
 ## Hand-off views
 
-The hand-off views are built, not committed: `make views` brings the layout up to date and writes and
-checks every view in `build/views/`. From a clean checkout on 15 cores, `make signoff` ran the layout
-(11 minutes), the project's checks (8 minutes), the views (5 minutes) and the whole sign-off run
-(1 h 22 min), 1 h 46 min in all (release run r13):
+The hand-off views are built, not committed. From release 1.2 on they are those of revision 2 on the
+ECO layout: `make eco-views` writes and checks every view in `build/eco/tree/build/views/`, with
+IDCODE version 2 and the new chains. `make views` still writes release 1.1's in `build/views/`.
+In run r14 the ECO stages took 10 minutes from release 1.1's final database, the checks and views on
+the ECO layout 7 minutes, and the ECO configuration's whole sign-off run 41 minutes at 8 jobs.
 
 | File | Contents |
 |---|---|
@@ -158,12 +175,25 @@ Closed:
 - Release 1.0 (r10) and release 1.1 (r13, SIGNOFF PASS), with the hand-off views built and checked
   on the release layout and its figures held to this README, `runs/signoff.csv`, the integration
   notes and the IR report.
+- Revision 2 (BLOCK_LIMIT at 0x0A, ID and IDCODE at version 2) as an ECO on release 1.1's layout:
+  specification and interface changed first, reviewed before the RTL patch (findings E1 to E12 in
+  `doc/design_review.rst`); RTL and test patches in `eco/`, applied by `make` to copies under
+  `build/eco/src`; the cone transfer onto release 1.1's final netlist, proved against the patched
+  RTL; the ECO stages on the routed database (new logic, 1,056 spare cells, scan stitching, clock
+  leaves, incremental routing, repair), with no old cell moved; the project's checks and the hand-off
+  views on the ECO layout, with revision 1's BSDL and procedure failing against it; a second sign-off
+  configuration with a frozen table and goals, which ended SIGNOFF PASS and wrote its record (r14);
+  two more DRC draws with a count of the ECO's windows they covered (r14).
 
 Open (the list of sign-off misses is [signoff/pending](signoff/pending)):
+- Release 1.2's clean-checkout run of both configurations (r15).
 - `signoff/pending` is empty. The survivors of the draws, each with its reason, are listed in
   [runs/s03_mutant_draws.rst](runs/s03_mutant_draws.rst).
 - Size: about twice the planned 50,000 cells, most of it flops in the header builder and the sorter's
   merge queues; the specification states the measured count and why.
+- Of the 459 DRC windows that the ECO touched, the three draws checked 225; 234 were not checked by
+  any draw (r14). The flow's setup slack on the new register's write path reads 25 ps below
+  sign-off's, a difference whose cause was not traced (r14).
 
 Flat timing across a hierarchy does not arise: `dhe` is implemented as one level.
 
@@ -204,7 +234,10 @@ Other targets:
 | `make views` | GDS, LEF, a timing model for each mode at SS and at FF (each checked against the block), SPEF, netlists with and without supplies, SDC, scan and TAP descriptions (the BSDL and the STIL read by outside parsers) in `build/views/` |
 | `make check-tap-procedure`, `make tap-chain-gate` | BIST procedures replayed on the final netlist, alone and as a chain of sixteen |
 | `make signoff-checks` | the project's checks on the final design, the IR drop of both loads included |
-| `make signoff` | layout, views, the project's checks and the whole sign-off run |
+| `make eco-sources`, `make eco-synth`, `make eco-cones` | revision 2's patches applied to copies, their synthesis, and the cone transfer with its proof |
+| `make eco-layout` | the ECO stages on release 1.1's final database, to GDS and picture in `build/eco/layout/final` |
+| `make eco-checks`, `make eco-views` | the project's checks and the hand-off views on the ECO layout with the patched sources, in `build/eco/tree` |
+| `make signoff` | release 1.1's layout and the ECO on it, the frozen exceptions held to the change list, the project's checks and the views on the ECO layout, then a whole sign-off run of each configuration (`signoff/dhe.toml`, `signoff/dhe_eco.toml`) |
 | `make check-bist-power` | BIST power against the workload's |
 | `make timing` | placed timing by mode and unit |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
@@ -224,5 +257,6 @@ the committed files.
 | `constraints/` | SDC of the four modes |
 | `flow/` | layout scripts, settings and the project's checks |
 | `tools/` | tool-specific scripts and notes |
-| `signoff/` | sign-off configuration, the specification's limits and the pending list |
+| `signoff/` | sign-off configurations of release 1.1 and of the ECO, the specification's limits, the ECO's frozen exceptions and the pending list |
+| `eco/` | revision 2: RTL and test patches, the cone transfer, the ECO stages, the frozen exceptions' and DRC windows' scripts |
 | `runs/` | table of runs and their records |
