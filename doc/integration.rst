@@ -7,7 +7,8 @@ Deflate engine. This page collects what the accelerator's integration must do fo
 as specified. Ports and registers are in *Ports, registers and test*, and every figure below comes
 from the layout of run r12 unless another run is named. The release run r13 rebuilt that layout
 from a clean checkout, byte for byte in its DEF, built the hand-off views from it and read the same
-figures.
+figures. Release 1.2 is revision 2 on the ECO layout of run r14, which keeps release 1.1's outline,
+pins, power grid and bumps; its figures are given where they differ.
 
 Outline and placement
 =====================
@@ -68,6 +69,9 @@ to the bumps. Sign-off counts the 256x64 SRAMs and the register files at their v
 above the specification's 1.5 mW, and at that load reads 2.05% (VDD, workload), 2.56% at 1.25
 times, which leaves 0.44%. The project's own solve at that load reads 2.17%. All these figures come
 from runs r12 and r13, which read the same, rest on the typical-only SRAM views and are estimates.
+On the ECO layout of release 1.2 (run r14) sign-off reads the same 2.05% (VDD) and 1.69% (VSS), and
+the project's solves read at most 1.69% (VSS, BIST) at the specification's SRAM powers and 2.17% at
+sign-off's.
 The IR report of the hand-off views gives the three solves, each net's worst instances and drop maps.
 
 Clocks
@@ -369,7 +373,8 @@ list the worst setup and hold slack of every port, first without drivers and the
 own (BUFx4 on the clocks, BUFx2 on the other inputs). On both sides the port budgets count from the
 clock's edge at the port, and the resets are timed against their clocks. A port fails when the two
 differ by more than 5 ps, the block's hold margin for the accelerator, or when it is timed on one
-side only. In the release run r13 the model read as follows, model minus block in ps:
+side only. In the release run r13 the model read as follows, model minus block in ps (on the ECO
+layout of run r14: worst 3.96 ps at SS and 3.53 ps at FF, with drivers):
 
 =====================  ===========  ==========================  ==========================
 Mode and corner        Port checks  Worst, no drivers           Worst, with drivers
