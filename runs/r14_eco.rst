@@ -153,8 +153,13 @@ Bench at 512: tokens a cycle, header         (no register)           0.366, 1,56
 ===========================================  ======================  ======================
 
 The worst clock slew at TT is now 46.9 ps (limit 60), at ``spare_7_flop``, a spare flop 31.1 um from
-the buffer of the leaf it joined; release 1.1 read 43.9 ps. The flow reads 26.9 ps on the endpoint where sign-off reads 52.4 ps. In release 1.1 the flow read
-8 ps more than sign-off; the cause of the difference on this path was not traced. Power, IR drop and
+the buffer of the leaf it joined; release 1.1 read 43.9 ps. The flow reads 26.9 ps on the endpoint where sign-off reads 52.4 ps. A report of the same path from
+the final database in the flow's own session (read after the run) shows where: the flow's extraction,
+with the kit's via resistances set, gives the path's nets about 4% more capacitance (17.96 against
+17.26 fF at the output of ``eco_119427``, 18.21 against 17.47 fF at the last buffer), so each stage's
+slew and delay come out higher and the data arrive 21.7 ps later (1,466.2 against 1,444.5 ps); the
+capture clock's reconvergence credit and the setup time take another 3.8 ps. In release 1.1 the flow
+read 8 ps more than sign-off, on another path. Power, IR drop and
 timing through an SRAM rest on the typical-only SRAM views and are estimates.
 
 Sign-off
@@ -191,6 +196,29 @@ Sign-off
 project's checks and views beside it for the first half. ``--record`` added 21 ``dhe-eco`` rows to
 ``runs/signoff.csv`` and kept the 19 ``dhe`` rows of release 1.1; the name column keeps the two
 configurations apart.
+
+Mutant draws
+============
+
+Two more draws on the patched RTL, each in a run of its own
+(``signoff run signoff/dhe_eco.toml --only mutants --seed S --out build/signoff/eco_mutants_seedS -j 4``,
+10 and 11 minutes), beside the release run's layout:
+
+=============  ======================  ==================  ======================================
+Draw           All modules             Control logic       Release 1.1 (s03, same draw)
+=============  ======================  ==================  ======================================
+default        29 of 30                19 of 20            29 of 30, 19 of 20
+``--seed 7``   26 of 30 (1 set aside)  18 of 20            26 of 30, 18 of 20
+``--seed 13``  26 of 30 (2 set aside)  19 of 20            26 of 30, 19 of 20
+=============  ======================  ==================  ======================================
+
+Every survivor lies in revision 1's logic and is one that s03 lists with its reason: default
+``dhe_sram_rf128x64.sv:71`` and ``dhe_sram_sp256x64.sv:36``; seed 7 ``dhe_sort_queue.sv:54``,
+``dhe_tap.sv:107``, ``dhe_sorter.sv:366``, ``dhe_clock_gate.sv:9``, ``dhe_bist.sv:201`` and
+``dhe_header_length_table.sv:51``; seed 13 ``dhe_sorter.sv:337`` (in both groups),
+``dhe_tree_builder.sv:258``, ``dhe_sram_rf128x64.sv:42`` and ``dhe_clock_gate.sv:9``. No mutant of
+the patched lines survived in these draws. Coverage of the patched RTL is 99.56% of lines and 99.26%
+of branches, as release 1.1's.
 
 Chains
 ======
