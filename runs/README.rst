@@ -200,3 +200,13 @@ path is an estimate. Placement runs use placement parasitics and ideal clocks.
      - 0 (router); sign-off DRC passes on three draws
      - 90,235 synthesized, 106,440 besides taps and fillers (1,801 added, 1,056 of them spares; 270 removed)
      - `r14_eco.rst <r14_eco.rst>`_
+   * - r15
+     - ``2290c9b``
+     - release 1.2: ``make signoff`` from a clean checkout, both configurations SIGNOFF PASS
+     - +26.9 / +26.9 (flow, extracted); +52.4 (sign-off, ECO); +63.5 (sign-off, release 1.1's layout)
+     - 0 / 0
+     - +7.5 ps at FF (flow); +7.28 ps (sign-off, ECO)
+     - 0
+     - 0 (router); sign-off DRC passes on both layouts
+     - as r14
+     - `r15_release.rst <r15_release.rst>`_

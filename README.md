@@ -22,7 +22,7 @@ Releases are named by their commit.
 |---|---|---|---|
 | 1.0 | `055a9f9`, record `298b90e` | SIGNOFF OPEN: power and IR drop open (release run r10) | first release |
 | 1.1 | `5c8523a` | SIGNOFF PASS (release run r13, also with the release bars) | the bump pattern and the limits' SRAM power entries (r11), the register port fix and the stronger bench (r12, s03), two bench tests from the seed 17 draw (r13) |
-| 1.2 | `2290c9b` | release run r15 not ended yet; the ECO configuration's whole run in the development folder ended SIGNOFF PASS (r14) | revision 2 as an ECO on release 1.1's layout: BLOCK_LIMIT (0x0A), ID and IDCODE at version 2, 1,056 spare cells (r14) |
+| 1.2 | `2290c9b` | SIGNOFF PASS for both configurations, release 1.1's and the ECO's (release run r15) | revision 2 as an ECO on release 1.1's layout: BLOCK_LIMIT (0x0A), ID and IDCODE at version 2, 1,056 spare cells (r14) |
 
 The power and IR rows that kept 1.0 open were listed as faults of the sign-off command. Their cause
 was the limits' SRAM power entries below zero, which the power check does not take, as its help
@@ -30,13 +30,18 @@ states. The corrected limits give entries above zero, and with them both checks 
 
 ## Verdict
 
-Release 1.2 (commit `2290c9b`, revision 2 on the ECO layout) is not yet signed off from a clean
-checkout: its release run (r15) had not ended when this was written. In the development folder, on
-the same commit's scripts, the ECO stages rebuilt from release 1.1's final database, the project's
-checks and hand-off views passed on the ECO layout, and a whole run of the ECO's sign-off
-configuration ended with **SIGNOFF PASS**: 29 checks passed, and antenna, rebuilt, levels, faults
-and record had nothing to judge (the run wrote the record) (run
-[runs/r14_eco.rst](runs/r14_eco.rst)).
+Release 1.2 (commit `2290c9b`) is signed off. It is revision 2, made as an ECO on release 1.1's
+routed layout. A whole `make signoff` from a clean checkout beside the locked limits rebuilt release
+1.1's layout byte for byte, made the ECO on it, ran the project's checks and built the hand-off
+views on the ECO layout, and ran both sign-off configurations: `signoff/dhe.toml` (release 1.1's
+layout) ended with **SIGNOFF PASS**, 29 checks passed with its record, and `signoff/dhe_eco.toml`
+(the ECO layout, the patched RTL and bench, and a frozen comparison with release 1.1's layout)
+ended with **SIGNOFF PASS**, 30 checks passed with its record; antenna, rebuilt, levels and faults
+had nothing to judge in either, and frozen nothing in the first
+([runs/r15_release.rst](runs/r15_release.rst)). Every figure of the ECO configuration equals that of
+run r14, which wrote its record ([runs/r14_eco.rst](runs/r14_eco.rst)), and release 1.1's
+configuration passed its record of r12. The release bars (`--release`) were not
+applied to release 1.2.
 
 Release 1.1 (commit `5c8523a`) is signed off. A whole `make signoff` from a clean checkout beside
 the locked limits ended with **SIGNOFF PASS**: 29 checks passed, the record against
@@ -55,9 +60,10 @@ database byte for byte (r14).
 
 ## Targets and results
 
-Figures of revision 2, the released design from release 1.2 on, from run r14 (commit `2290c9b`):
-the ECO on release 1.1's layout, the project's checks and views on the ECO layout, and a whole run
-of the ECO's sign-off configuration (`signoff/dhe_eco.toml`). Figures without a sign-off check come
+Figures of revision 2, the released design from release 1.2 on, from the release run r15 (commit
+`2290c9b`), which read every figure of run r14 again: the ECO on release 1.1's layout, the
+project's checks and views on the ECO layout, and a whole run of the ECO's sign-off configuration
+(`signoff/dhe_eco.toml`). Figures without a sign-off check come
 from the flow and the project's own checks in the same run. Timing, power and IR drop rest on the
 typical-only SRAM views, so those figures are estimates. Release 1.1's own figures are in
 [runs/r13_release.rst](runs/r13_release.rst).
@@ -97,8 +103,10 @@ typical-only SRAM views, so those figures are estimates. Release 1.1's own figur
 The hand-off views are built, not committed. From release 1.2 on they are those of revision 2 on the
 ECO layout: `make eco-views` writes and checks every view in `build/eco/tree/build/views/`, with
 IDCODE version 2 and the new chains. `make views` still writes release 1.1's in `build/views/`.
-In run r14 the ECO stages took 10 minutes from release 1.1's final database, the checks and views on
-the ECO layout 7 minutes, and the ECO configuration's whole sign-off run 41 minutes at 8 jobs.
+From a clean checkout on 15 cores, `make signoff` ran release 1.1's layout (6 minutes), revision 2's
+synthesis and cone transfer (3 minutes), the ECO stages (7 minutes), the checks and views on the ECO
+layout (6 minutes) and the two whole sign-off runs (37 and 42 minutes), 1 h 42 min in all (release
+run r15):
 
 | File | Contents |
 |---|---|
@@ -128,7 +136,9 @@ the ECO layout 7 minutes, and the ECO configuration's whole sign-off run 41 minu
   the seed 17 draw on the release commit catches 28 of 30 and 17 of 20, against 27 and 16 before
   (run r13).
 - Sign-off's DRC draws 126 of the die's 630 windows; two other draws (`--seed 3` and `--seed 5`) on
-  the r12 layout found no marker (run r12).
+  the r12 layout found no marker (run r12). On the ECO layout the default draw and the same two
+  seeds found no marker either, and together checked 225 of the 459 windows that hold an added,
+  removed or resized cell or a rerouted wire; the other 234 were not checked (run r14).
 - The BSDL and the STIL are read by outside parsers (`make views`, run s04), but not by an ATPG tool
   or a checker of the test standard's rules. Release 1.1's BSDL lacks the BOUNDARY_REGISTER
   statement that the BSDL grammar requires; later commits write it as an empty cell table, and the
@@ -183,10 +193,10 @@ Closed:
   leaves, incremental routing, repair), with no old cell moved; the project's checks and the hand-off
   views on the ECO layout, with revision 1's BSDL and procedure failing against it; a second sign-off
   configuration with a frozen table and goals, which ended SIGNOFF PASS and wrote its record (r14);
-  two more DRC draws with a count of the ECO's windows they covered (r14).
+  two more DRC draws with a count of the ECO's windows they covered (r14); release 1.2, a clean
+  `make signoff` with SIGNOFF PASS for both configurations (r15).
 
 Open (the list of sign-off misses is [signoff/pending](signoff/pending)):
-- Release 1.2's clean-checkout run of both configurations (r15).
 - `signoff/pending` is empty. The survivors of the draws, each with its reason, are listed in
   [runs/s03_mutant_draws.rst](runs/s03_mutant_draws.rst).
 - Size: about twice the planned 50,000 cells, most of it flops in the header builder and the sorter's
