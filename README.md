@@ -41,7 +41,8 @@ had nothing to judge in either, and frozen nothing in the first
 ([runs/r15_release.rst](runs/r15_release.rst)). Every figure of the ECO configuration equals that of
 run r14, which wrote its record ([runs/r14_eco.rst](runs/r14_eco.rst)), and release 1.1's
 configuration passed its record of r12. The release bars (`--release`) were not
-applied to release 1.2.
+applied to release 1.2. The commits after `2290c9b` change only documents, records and
+`eco/drc_windows.py`, which `make signoff` does not run.
 
 Release 1.1 (commit `5c8523a`) is signed off. A whole `make signoff` from a clean checkout beside
 the locked limits ended with **SIGNOFF PASS**: 29 checks passed, the record against
