@@ -233,9 +233,9 @@ after a failed flow is not run and counts as failed. Each step writes its output
 `build/ci/STEP.log`, and at the end the logs are printed in step order, followed by a table of results
 and times and a line that counts the steps passed and failed. CI is sized for 15 cores and 47 GB: the
 source checks run with 4 sign-off jobs (`SOURCES_JOBS`), the early run with 12 (`EARLY_JOBS`), and the
-flow and the equivalence proof take `THREADS` from `flow/config.mk`. From a fresh clone of `6e66a9a`
-with an empty HOME and the machine to itself, it took 16 min 2 s, 6 of 6 passed, the longest step
-the source checks (16:01) beside the early run (12:56).
+flow and the equivalence proof take `THREADS` from `flow/config.mk`. From a fresh clone of `21a30eb`
+with an empty HOME and the machine to itself, it took 11 min 57 s, 7 of 7 passed, the longest step
+the source checks (11:56) beside the early run (5:19); the revision 2 step took 46 s.
 Other targets:
 
 | Target | What it does |
