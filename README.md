@@ -204,6 +204,8 @@ Open (the list of sign-off misses is [signoff/pending](signoff/pending)):
   merge queues; the specification states the measured count and why.
 - Of the 459 DRC windows that the ECO touched, the three draws checked 225; 234 were not checked by
   any draw (r14).
+- The release bars (`signoff run --release`) were applied to release 1.1 (r13) but not to release
+  1.2, whose release run used `make signoff` as it stands.
 
 Flat timing across a hierarchy does not arise: `dhe` is implemented as one level.
 
