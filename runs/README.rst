@@ -202,7 +202,7 @@ path is an estimate. Placement runs use placement parasitics and ideal clocks.
      - `r14_eco.rst <r14_eco.rst>`_
    * - r15
      - ``2290c9b``
-     - release 1.2: ``make signoff`` from a clean checkout, both configurations SIGNOFF PASS
+     - release 1.2: ``make signoff`` from a clean checkout, both configurations SIGNOFF PASS, and a second clean run with ``--release`` (SIGNOFF PASS, release true)
      - +26.9 / +26.9 (flow, extracted); +52.4 (sign-off, ECO); +63.5 (sign-off, release 1.1's layout)
      - 0 / 0
      - +7.5 ps at FF (flow); +7.28 ps (sign-off, ECO)

@@ -57,8 +57,8 @@ setup +52.4 ps at SS, hold +7.28 ps at FF, 1,801 cells added, 270 removed, 30 re
 3,501 nets rerouted, power 56.89 mW, IR drop 2.05% (VDD) and 1.69% (VSS), mutants 29 of 30 and 19
 of 20, coverage 99.56% and 99.26%. The ``dhe`` run passed its record of release 1.1.
 
-Both reports say ``release: false``, since ``make signoff`` runs without ``--release``; the release
-bars were not applied to release 1.2.
+Both reports say ``release: false``, since ``make signoff`` runs without ``--release``. The release
+bars were applied in a second run (below).
 
 Project's checks
 ================
@@ -69,3 +69,22 @@ simulation and in the scan description, reset from X, IR drop of both loads and 
 powers, BIST power 44.42 mW against the workload's 50.60 mW, both BIST procedures and the chain of
 sixteen, the timing models (3.96 ps at SS, 3.53 ps at FF), the BSDL and STIL readers (IDCODE
 ``2DE50001``), and revision 1's BSDL and procedure failing against the ECO on the IDCODE alone.
+
+Release bars
+============
+
+A second fresh clone of ``2290c9b``, beside the locked limits and with an empty build folder, ran the
+recipe of ``make signoff`` with ``--release`` on both sign-off runs: ``make layout eco-layout``, then
+``make eco-frozen-except eco-checks eco-views``, then ``signoff run signoff/dhe.toml --release -j 8``
+and ``signoff run signoff/dhe_eco.toml --release -j 8``. It started at 00:37 and ended at 02:23
+(1 h 45 min 39 s: layouts, checks and views 23 min 46 s, the two sign-off runs 40 min 26 s and
+41 min 27 s), alone on the machine but for the writing of records.
+
+.. code-block:: text
+
+   SIGNOFF PASS dhe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dhe-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both reports say ``release: true`` with no check left out. Every figure of both reports equals the
+first run's (175 in the ``dhe`` report, 186 in the ``dhe-eco`` report), except the RTL simulation's
+wall time (7.2 s against 6.7 s, and 12.4 s against 10.8 s).

@@ -22,7 +22,7 @@ Releases are named by their commit.
 |---|---|---|---|
 | 1.0 | `055a9f9`, record `298b90e` | SIGNOFF OPEN: power and IR drop open (release run r10) | first release |
 | 1.1 | `5c8523a` | SIGNOFF PASS (release run r13, also with the release bars) | the bump pattern and the limits' SRAM power entries (r11), the register port fix and the stronger bench (r12, s03), two bench tests from the seed 17 draw (r13) |
-| 1.2 | `2290c9b` | SIGNOFF PASS for both configurations, release 1.1's and the ECO's (release run r15) | revision 2 as an ECO on release 1.1's layout: BLOCK_LIMIT (0x0A), ID and IDCODE at version 2, 1,056 spare cells (r14) |
+| 1.2 | `2290c9b` | SIGNOFF PASS for both configurations, release 1.1's and the ECO's (release run r15, also with the release bars) | revision 2 as an ECO on release 1.1's layout: BLOCK_LIMIT (0x0A), ID and IDCODE at version 2, 1,056 spare cells (r14) |
 
 The power and IR rows that kept 1.0 open were listed as faults of the sign-off command. Their cause
 was the limits' SRAM power entries below zero, which the power check does not take, as its help
@@ -40,8 +40,9 @@ ended with **SIGNOFF PASS**, 30 checks passed with its record; antenna, rebuilt,
 had nothing to judge in either, and frozen nothing in the first
 ([runs/r15_release.rst](runs/r15_release.rst)). Every figure of the ECO configuration equals that of
 run r14, which wrote its record ([runs/r14_eco.rst](runs/r14_eco.rst)), and release 1.1's
-configuration passed its record of r12. The release bars (`--release`) were not
-applied to release 1.2. The commits after `2290c9b` change only documents, records and
+configuration passed its record of r12. A second clean-checkout run of the same commit applied the
+release bars (`signoff run --release` on both configurations), and both ended with SIGNOFF PASS and
+`release: true`, every sign-off figure unchanged (r15, section Release bars). The commits after `2290c9b` change only documents, records and
 `eco/drc_windows.py`, which `make signoff` does not run.
 
 Release 1.1 (commit `5c8523a`) is signed off. A whole `make signoff` from a clean checkout beside
@@ -204,8 +205,6 @@ Open (the list of sign-off misses is [signoff/pending](signoff/pending)):
   merge queues; the specification states the measured count and why.
 - Of the 459 DRC windows that the ECO touched, the three draws checked 225; 234 were not checked by
   any draw (r14).
-- The release bars (`signoff run --release`) were applied to release 1.1 (r13) but not to release
-  1.2, whose release run used `make signoff` as it stands.
 
 Flat timing across a hierarchy does not arise: `dhe` is implemented as one level.
 
