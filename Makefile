@@ -11,7 +11,7 @@ export PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 SHELL = bash
 .SHELLFLAGS = -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all ci ci-model ci-sources ci-eco ci-flow ci-equivalence ci-early ci-scan check-floorplan check-floorplan-fails check-chains \
+.PHONY: all ci ci-model ci-sources ci-flow ci-equivalence ci-early ci-scan check-floorplan check-floorplan-fails check-chains \
     check-chains-fails layout timing views signoff signoff-checks FORCE
 
 FLOW = build/flow
@@ -27,7 +27,7 @@ all: ci-flow
 # The model and source checks run beside the flow, and the three steps on the placed design run beside
 # each other after it. Every step logs to build/ci and runs even after another has failed, but a step
 # after a failed flow is counted as failed without running.
-CI_STEPS = ci-model ci-sources ci-eco ci-flow ci-equivalence ci-early ci-scan
+CI_STEPS = ci-model ci-sources ci-flow ci-equivalence ci-early ci-scan
 CI_AFTER_FLOW = ci-equivalence ci-early ci-scan
 CI_LOGS = build/ci
 
@@ -95,15 +95,6 @@ ci-sources:
 	signoff run signoff/dhe.toml --only lock,design,bench,mutants,coverage -D flow=build/no_layout \
 	    --out build/signoff/sources -j $(SOURCES_JOBS)
 
-# Revision 2: the patches applied to copies, the patched model's tests and cases, and the ECO's sign-off
-# configuration on the patched sources
-ECO_SOURCES_JOBS = 4
-ci-eco:
-	$(MAKE) --no-print-directory eco-sources
-	cd build/eco/src && python3 -m pytest -q model && python3 model/gen_cases.py --check
-	signoff run signoff/dhe_eco.toml --only lock,design,bench -D flow=build/no_layout -D eco=build/no_layout \
-	    --out build/signoff/eco_sources -j $(ECO_SOURCES_JOBS)
-
 # Content stamps
 # A stage runs again when the content of its inputs or settings changes, not their dates: the stamp is
 # rewritten only when the list of checksums and values differs from the last one. Every layout stage counts
@@ -124,7 +115,7 @@ define layout
 endef
 
 # The layout steps. LAYOUT_GIVEN=1 leaves them out, so that the checks and views can run on a
-# layout that was made elsewhere, such as the ECO layout of revision 2, without remaking it.
+# layout that was made elsewhere without remaking it.
 ifeq ($(LAYOUT_GIVEN),)
 # Synthesis
 $(FLOW)/1_synth/inputs: FORCE
@@ -492,9 +483,8 @@ views: layout
 	@for case in $(VIEW_CASES); do tail -1 $(VIEWS)/check/$$case.txt | sed 's/^/  /'; done
 	@ls $(VIEW_FILES)
 
-# Sign-off: release 1.1's layout to GDS and revision 2's ECO on it, the project's own checks and the
-# hand-off views on the ECO layout, then the whole sign-off run of both configurations. Each run is
-# made whatever the other's verdict.
+# Sign-off: the layout to GDS, the project's own checks on it and the hand-off views, then the whole
+# sign-off run
 FINAL_CHECKS = build/checks_final
 signoff-checks: $(FLOW)/final/dhe.gds
 	python3 flow/check_floorplan.py --stitched $(FLOW)/final/dhe.def
@@ -504,19 +494,15 @@ signoff-checks: $(FLOW)/final/dhe.gds
 	$(MAKE) --no-print-directory check-chain-description check-chain-description-fails check-tap-procedure \
 	    check-tap-procedure-fails tap-chain-gate
 
-signoff: layout eco-layout
-	$(MAKE) --no-print-directory eco-frozen-except eco-checks eco-views
-	status=0; \
-	signoff run signoff/dhe.toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/dhe_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
-	exit $$status
+signoff: layout signoff-checks
+	$(MAKE) --no-print-directory views
+	signoff run signoff/dhe.toml -j $(SIGNOFF_JOBS)
 
 # Gate-level checks of the stitched netlist, and the power and IR drop of the workload and of BIST on the
 # final netlist; the includes come last, so that their first target is not the default
 include tools/checks.mk
 include tools/bist_power.mk
 include tools/handoff.mk
-include eco/eco.mk
 
 # IR-drop report of both loads with a drop map, from the IR runs of check-ir-drop
 .PHONY: ir-report ir-report-fails

@@ -74,6 +74,7 @@
     "files": [
       "tb/dhe_fault_pkg.sv",
       "tb/dhe_tb_report.sv",
+      "tb/dhe_tb_inflate.sv",
       "tb/dhe_tb_streams.sv",
       "tb/dhe_tb_cfg_host.sv",
       "tb/dhe_tb_tap_host.sv",
@@ -86,18 +87,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=random",
-      "+test=random +seed=2",
-      "+test=short_blocks",
-      "+test=sparse",
-      "+test=neighbours",
-      "+test=wide_codes",
-      "+test=registers",
-      "+test=resets",
-      "+test=bist",
-      "+test=tap",
-      "+test=datapath"
+      "+test=workload +cases=tests/cases",
+      "+test=random +cases=tests/cases",
+      "+test=random +seed=2 +cases=tests/cases",
+      "+test=short_blocks +cases=tests/cases",
+      "+test=sparse +cases=tests/cases",
+      "+test=neighbours +cases=tests/cases",
+      "+test=wide_codes +cases=tests/cases",
+      "+test=registers +cases=tests/cases",
+      "+test=resets +cases=tests/cases",
+      "+test=bist +cases=tests/cases",
+      "+test=tap +cases=tests/cases",
+      "+test=datapath +cases=tests/cases"
     ]
   },
   "spec": "doc/spec.rst",

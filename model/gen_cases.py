@@ -18,6 +18,7 @@ class StreamBuilder:
 
     def __init__(self):
         self.tokens = []
+        self.writes = []
         self.produced = 0
 
     def literal(self, byte, reserved=0):
@@ -36,6 +37,10 @@ class StreamBuilder:
 
     def pause(self):
         self.tokens[-1] = dataclasses.replace(self.tokens[-1], bist=True)
+
+    def write_limit(self, value):
+        """BLOCK_LIMIT written before the next token is offered."""
+        self.writes.append(model.LimitWrite(len(self.tokens), value))
 
 
 def random_length(rng, symbol):
@@ -604,6 +609,124 @@ def after_reset(rng):
     return builder.tokens
 
 
+# Block limits
+
+LIMIT_EDGES = (1, 2, 7, 8, 9, 2047, 2048, 4095, 4096)
+
+# Writes that BLOCK_LIMIT must ignore. Each would give another limit if it were taken, from its low
+# 13 bits or whole: 0, 4,097, 0 or 1 with bits 31:13 set, 9 with bit 31 set, and 8,191.
+IGNORED_LIMITS = (0x0000_0000, 0x0000_1001, 0x0000_2000, 0xFFFF_E001, 0x8000_0009, 0xFFFF_FFFF)
+
+
+def limit_stream(builder, rng, size, match_share=0.4):
+    random_tokens(builder, rng, size, match_share)
+    builder.end()
+
+
+def limit_edges(rng):
+    """Streams at every limit edge, written between streams, and two writes into an open block."""
+    builder = StreamBuilder()
+
+    # Limit 1: one long stream, then tlast on every token
+    builder.write_limit(1)
+    limit_stream(builder, rng, 24)
+    for _ in range(12):
+        limit_stream(builder, rng, 1)
+
+    # Small limits: full blocks and a shorter final one, then a stream that ends on its limit
+    # token and one that ends a token before it. The writes that must be ignored follow 8.
+    for limit in LIMIT_EDGES[1:5]:
+        builder.write_limit(limit)
+        if limit == 8:
+            for value in IGNORED_LIMITS:
+                builder.write_limit(value)
+        limit_stream(builder, rng, 3 * limit + max(limit // 2, 1))
+        limit_stream(builder, rng, limit)
+        limit_stream(builder, rng, limit - 1)
+
+    # Raised while a block of 9 is open: that block still closes at 9
+    random_tokens(builder, rng, 5, 0.4)
+    builder.write_limit(2047)
+    random_tokens(builder, rng, 20, 0.4)
+    builder.end()
+
+    # Large limits
+    for limit, rest in ((2047, 700), (2048, 900), (4095, 1)):
+        builder.write_limit(limit)
+        limit_stream(builder, rng, limit + rest)
+        limit_stream(builder, rng, limit)
+
+    # Lowered to 100 while a block holds 3,000 tokens: that block still closes at 4,096
+    builder.write_limit(4096)
+    random_tokens(builder, rng, 3000, 0.4)
+    builder.write_limit(100)
+    random_tokens(builder, rng, model.BLOCK_TOKENS - 3000 + 250, 0.4)
+    builder.end()
+    builder.write_limit(4096)
+    limit_stream(builder, rng, 300)
+    return builder.tokens, builder.writes
+
+
+def limit_bist(rng):
+    """BIST requests at limits 9 and 1 while closed blocks wait for the header builder."""
+    builder = StreamBuilder()
+
+    # Limit 9: a request in the third block, then one on a token that reaches the limit
+    builder.write_limit(9)
+    random_tokens(builder, rng, 23, 0.4)
+    builder.pause()
+    random_tokens(builder, rng, 18, 0.4)
+    builder.pause()
+    random_tokens(builder, rng, 13, 0.4)
+    builder.end()
+
+    # Limit 1: every block is closed by its limit before the request
+    builder.write_limit(1)
+    random_tokens(builder, rng, 6, 0.5)
+    builder.pause()
+    random_tokens(builder, rng, 6, 0.5)
+    builder.end()
+    return builder.tokens, builder.writes
+
+
+def limit_stay(limit, sizes):
+    """Streams at one limit, written before the first token, for runs in which the bench has
+    written it before a reset or a BIST run and the case checks that it stayed."""
+    def case(rng):
+        builder = StreamBuilder()
+        builder.write_limit(limit)
+        for size in sizes:
+            limit_stream(builder, rng, size, 0.5)
+        return builder.tokens, builder.writes
+    return case
+
+
+WORKLOAD_512_STREAMS = ((512,) * 8 + (400,), (512,) * 8)
+
+
+def workload_512(rng):
+    """The workload's near-uniform blocks at a limit of 512, so that every block is short."""
+    builder = StreamBuilder()
+    builder.write_limit(512)
+    for sizes in WORKLOAD_512_STREAMS:
+        for size in sizes:
+            workload_block(builder, rng, size)
+        builder.end()
+    return builder.tokens, builder.writes
+
+
+def check_workload_512(tokens, result):
+    """Every block at its limit of 512 or stream-ending with 400, every literal/length symbol used."""
+    for index, block in enumerate(result.blocks):
+        if block.limit != 512 or (block.tokens != 512 and not (block.final and block.tokens >= 400)):
+            raise model.ModelError(f"workload_512 block {index} holds {block.tokens} tokens at a "
+                                   f"limit of {block.limit}")
+        datas = [token.data for token in tokens[block.first_token:block.last_token + 1]]
+        literal_counts, _ = model.block_histograms(datas)
+        if not all(literal_counts):
+            raise model.ModelError(f"workload_512 block {index} leaves a literal/length symbol unused")
+
+
 # Named seeds of cases whose timing matters. Of these draws of ring_words, the fifth is the first whose
 # held-back read falls on the second word of the lanes' buffer.
 CASE_SEEDS = {"ring_words": "dhe-ring_words-5"}
@@ -623,14 +746,20 @@ CASES = {
     "repeat_blocks": repeat_blocks,
     "bist_traffic": bist_traffic,
     "after_reset": after_reset,
+    "limit_edges": limit_edges,
+    "limit_bist": limit_bist,
+    "limit_one": limit_stay(1, (10, 1, 1, 1, 1, 5)),
+    "limit_nine": limit_stay(9, (40, 3, 60, 9, 18, 27, 1, 50, 35)),
+    "workload_512": workload_512,
 }
 
 
 def build_case(name):
-    """Tokens and model result of one case, after its checks."""
+    """Tokens, BLOCK_LIMIT writes and model result of one case, after its checks."""
     rng = random.Random(CASE_SEEDS.get(name, f"dhe-{name}"))
-    tokens = CASES[name](rng)
-    result = model.encode_case(tokens)
+    made = CASES[name](rng)
+    tokens, writes = made if isinstance(made, tuple) else (made, [])
+    result = model.encode_case(tokens, writes)
     model.check_decode(tokens, result.beats)
 
     figures = {}
@@ -643,11 +772,14 @@ def build_case(name):
         if average <= 32:
             raise model.ModelError(f"wide_codes stretches average {average:.1f} bits a token")
         figures["stretch bits per token"] = round(average, 1)
+    if name == "workload_512":
+        check_workload_512(tokens, result)
+        figures["worst header"] = model.worst_header(result.blocks)[0]
     if name == "deep_codes":
         for block, wanted in zip(result.blocks, DEEP_WANTED):
             if not wanted(block.literal_code, block.distance_code, block.code_length_code):
                 raise model.ModelError(f"deep_codes block at token {block.first_token} lost its codes")
-    return tokens, result, figures
+    return tokens, writes, result, figures
 
 
 def main(arguments=None):
@@ -665,30 +797,32 @@ def main(arguments=None):
             failures += 1
             continue
         try:
-            tokens, result, figures = build_case(name)
+            tokens, writes, result, figures = build_case(name)
         except model.ModelError as error:
             print(f"error: {name}: {error}", file=sys.stderr)
             failures += 1
             continue
 
-        texts = model.case_texts(tokens, result)
+        texts = model.case_texts(tokens, result, writes)
         paths = model.case_files(name, options.output)
         if options.check:
-            stale = [str(paths[kind]) for kind in texts
-                     if not paths[kind].is_file() or paths[kind].read_text() != texts[kind]]
-            for path in stale:
-                print(f"error: {path} is missing or differs from the model", file=sys.stderr)
+            stale = model.stale_files(paths, texts)
+            for line in stale:
+                print(f"error: {line}", file=sys.stderr)
             failures += bool(stale)
             figures["files"] = "differ" if stale else "current"
         else:
             options.output.mkdir(parents=True, exist_ok=True)
             for kind, text in texts.items():
                 paths[kind].write_text(text)
+            if "limits" not in texts:
+                paths["limits"].unlink(missing_ok=True)
 
         size = sum(len(text) for text in texts.values())
         extra = "".join(f", {key} {value}" for key, value in figures.items())
+        limits = f", {len(writes)} limit writes" if writes else ""
         print(f"{name}: {len(tokens)} tokens, {sum(block.final for block in result.blocks)} "
-              f"streams, {len(result.blocks)} blocks, {len(result.beats)} beats, "
+              f"streams, {len(result.blocks)} blocks, {len(result.beats)} beats{limits}, "
               f"{size // 1024} KiB, zlib decode matches{extra}")
     return 1 if failures else 0
 

@@ -218,7 +218,7 @@ def test_bist_on_a_closed_block_adds_none():
 
 
 def test_sparse_case_pads_as_specified():
-    tokens, result, _ = gen_cases.build_case("sparse")
+    tokens, _, result, _ = gen_cases.build_case("sparse")
     distance_symbols = [{symbol for _, symbol in block.distance_code.keys}
                         for block in result.blocks]
     assert distance_symbols[:6] == [{0, 1}, {1, 2}, {1, 2}, {2, 0}, {5, 0}, {0, 1}]
@@ -337,3 +337,147 @@ def test_bad_entry_count_is_rejected(tmp_path):
     path.write_text(model.FILE_HEADER + "\n000000003\n000000041\n100000042\n")
     with pytest.raises(model.ModelError):
         model.read_tokens(path)
+
+
+# Block limit
+
+def block_shapes(tokens, writes=(), limit=model.LIMIT_RESET):
+    return [(block.tokens, block.final, block.limit)
+            for block in model.encode_case(tokens, writes, limit).blocks]
+
+
+def test_reset_limit_gives_the_blocks_of_4096():
+    tokens = literal_tokens([index % 11 for index in range(2 * model.BLOCK_TOKENS + 5)])
+    plain = model.encode_case(tokens)
+    written = model.encode_case(tokens, [model.LimitWrite(0, 4096)])
+    assert plain.beats == written.beats
+    assert [(block.tokens, block.limit) for block in plain.blocks] == [(4096, 4096), (4096, 4096),
+                                                                       (5, 4096)]
+
+
+@pytest.mark.parametrize("limit", gen_cases.LIMIT_EDGES)
+def test_blocks_close_at_the_limit(limit):
+    tokens = literal_tokens([index % 5 for index in range(2 * limit + 1)])
+    assert block_shapes(tokens, limit=limit) == [(limit, False, limit), (limit, False, limit),
+                                                 (1, True, limit)]
+
+
+def test_limit_of_one_and_tlast_on_every_token():
+    tokens = literal_tokens([1, 2, 3]) + literal_tokens([4]) + literal_tokens([5])
+    assert block_shapes(tokens, limit=1) == [(1, False, 1), (1, False, 1), (1, True, 1),
+                                             (1, True, 1), (1, True, 1)]
+
+
+def test_tlast_on_the_limit_token_closes_one_final_block():
+    tokens = literal_tokens(range(9)) + literal_tokens(range(8))
+    result = model.encode_case(tokens, limit=9)
+    assert [(block.tokens, block.final) for block in result.blocks] == [(9, True), (8, True)]
+    assert result.beats[0].data & 1 == 1
+    assert model.check_decode(tokens, result.beats) == 2
+
+
+def test_write_counts_from_the_next_block():
+    tokens = literal_tokens(range(30))
+    writes = [model.LimitWrite(0, 4), model.LimitWrite(6, 10)]
+    # The block of tokens 4 to 7 was open when 10 was written and keeps 4
+    assert block_shapes(tokens, writes) == [(4, False, 4), (4, False, 4), (10, False, 10),
+                                            (10, False, 10), (2, True, 10)]
+
+
+def test_lowered_limit_leaves_the_open_block():
+    tokens = literal_tokens([index % 3 for index in range(model.BLOCK_TOKENS + 7)])
+    writes = [model.LimitWrite(3000, 2)]
+    assert block_shapes(tokens, writes) == [(4096, False, 4096), (2, False, 2), (2, False, 2),
+                                            (2, False, 2), (1, True, 2)]
+
+
+def test_write_on_a_first_token_counts_for_its_block():
+    tokens = literal_tokens(range(12))
+    writes = [model.LimitWrite(0, 5), model.LimitWrite(5, 3)]
+    assert block_shapes(tokens, writes) == [(5, False, 5), (3, False, 3), (3, False, 3),
+                                            (1, True, 3)]
+
+
+@pytest.mark.parametrize("value", gen_cases.IGNORED_LIMITS)
+def test_out_of_range_writes_are_ignored(value):
+    assert model.written_limit(9, value) == 9
+    tokens = literal_tokens(range(20))
+    assert block_shapes(tokens, [model.LimitWrite(0, 9), model.LimitWrite(0, value)]) == [
+        (9, False, 9), (9, False, 9), (2, True, 9)]
+
+
+@pytest.mark.parametrize("value", [1, 2, 4095, 4096])
+def test_writes_in_range_are_taken(value):
+    assert model.written_limit(9, value) == value
+
+
+@pytest.mark.parametrize("value", [-1, 1 << 32])
+def test_writes_wider_than_the_port_fail(value):
+    with pytest.raises(model.ModelError):
+        model.written_limit(9, value)
+
+
+def test_bist_closes_a_block_below_its_limit():
+    tokens = literal_tokens(range(20))
+    tokens[11] = model.InputToken(tokens[11].data, bist=True)
+    tokens[17] = model.InputToken(tokens[17].data, bist=True)
+    # Tokens 12 to 17 reach the limit of 6 on the second marker, which adds no block
+    assert block_shapes(tokens, limit=6) == [(6, False, 6), (6, False, 6), (6, False, 6),
+                                             (2, True, 6)]
+
+
+def test_writes_out_of_order_or_past_the_tokens_fail():
+    tokens = literal_tokens(range(10))
+    with pytest.raises(model.ModelError):
+        model.encode_case(tokens, [model.LimitWrite(5, 2), model.LimitWrite(4, 3)])
+    with pytest.raises(model.ModelError):
+        model.encode_case(tokens, [model.LimitWrite(10, 2)])
+
+
+def test_limit_cases_keep_their_limits():
+    _, writes, result, _ = gen_cases.build_case("limit_edges")
+    limits = {block.limit for block in result.blocks}
+    assert set(gen_cases.LIMIT_EDGES) | {100} == limits
+    assert len([write for write in writes if write.value in gen_cases.IGNORED_LIMITS]) == 6
+    shapes = [(block.tokens, block.final, block.limit) for block in result.blocks]
+    assert (4096, False, 4096) in shapes and (2047, False, 2047) in shapes
+    assert (9, False, 9) in shapes and (16, True, 2047) in shapes
+
+
+def test_workload_512_rule_fails_on_full_blocks():
+    tokens, writes, result, _ = gen_cases.build_case("workload_512")
+    assert {block.limit for block in result.blocks} == {512}
+    full, _, full_result, _ = gen_cases.build_case("workload")
+    with pytest.raises(model.ModelError):
+        gen_cases.check_workload_512(full, full_result)
+
+
+def test_limits_file_round_trip_and_stale_files_fail(tmp_path):
+    assert gen_cases.main(["--output", str(tmp_path), "limit_one", "sparse"]) == 0
+    assert gen_cases.main(["--output", str(tmp_path), "--check", "limit_one", "sparse"]) == 0
+    paths = model.case_files("limit_one", tmp_path)
+    assert model.read_limits(paths["limits"]) == [model.LimitWrite(0, 1)]
+    assert model.main([str(paths["tokens"])]) == 0
+
+    # Without its writes the case no longer matches, unless the limit is given
+    text = paths["limits"].read_text()
+    paths["limits"].unlink()
+    assert gen_cases.main(["--output", str(tmp_path), "--check", "limit_one"]) == 1
+    assert model.main([str(paths["tokens"])]) == 1
+    assert model.main(["--limit", "1", str(paths["tokens"])]) == 0
+    assert model.main(["--limit", "0", str(paths["tokens"])]) == 1
+
+    # A limits file beside a case without writes
+    (tmp_path / "sparse.limits.hex").write_text(text)
+    assert gen_cases.main(["--output", str(tmp_path), "--check", "sparse"]) == 1
+    assert gen_cases.main(["--output", str(tmp_path), "sparse"]) == 0
+    assert not (tmp_path / "sparse.limits.hex").exists()
+
+
+def test_bad_limits_entries_are_rejected(tmp_path):
+    path = tmp_path / "bad.limits.hex"
+    path.write_text(model.FILE_HEADER + "\n000000000001\n00000000009\n")
+    with pytest.raises(model.ModelError):
+        model.read_limits(path)
+    with pytest.raises(model.ModelError):
+        model.limit_entry(model.LimitWrite(1 << 16, 9))

@@ -97,6 +97,7 @@ module dhe
   logic [2:0]  queue_count;
   logic        ingest_busy;
   logic        packer_busy;
+  logic [11:0] limit_last;
 
   // Ingest
   logic [1:0]   hist_free;
@@ -123,6 +124,7 @@ module dhe
     .bist_hold         (bist_hold),
     .clearing          (clearing),
     .hist_free         (hist_free),
+    .limit_last        (limit_last),
     .released_words    (released_words),
     .word_valid        (word_valid),
     .word_data         (word_data),
@@ -701,7 +703,8 @@ module dhe
     .output_stall        (output_stall),
     .header_cycles_valid (header_cycles_valid),
     .header_cycles       (header_cycles),
-    .status              ({queue_count, bist_hold, clearing, encoder_idle})
+    .status              ({queue_count, bist_hold, clearing, encoder_idle}),
+    .limit_last          (limit_last)
   );
 
 endmodule

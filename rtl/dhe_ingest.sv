@@ -1,9 +1,10 @@
 // Token ingest
 // We register the token port at the pins, decode each token into its literal/length and distance
 // symbols with their extra bits, and queue it in a four-entry FIFO that absorbs the tokens still
-// arriving while s_axis_tready, driven from a flop, catches up. From the FIFO each token is counted
-// into the histogram of its block and packed eight to a ring word, and each closed block leaves a
-// descriptor for block control.
+// arriving while s_axis_tready, driven from a flop, catches up. Each token enters the FIFO with the
+// block limit in force, and a block closes at the limit of its first token. From the FIFO each token
+// is counted into the histogram of its block and packed eight to a ring word, and each closed block
+// leaves a descriptor for block control.
 module dhe_ingest
   import dhe_pkg::*;
 (
@@ -20,6 +21,9 @@ module dhe_ingest
   input  logic         bist_hold,
   input  logic         clearing,
   input  logic [1:0]   hist_free,
+
+  // Block limit, less one
+  input  logic [11:0]  limit_last,
 
   // Ring
   input  logic [10:0]  released_words,
@@ -164,7 +168,10 @@ module dhe_ingest
   end
 
   // Token FIFO
-  logic [41:0] fifo_entry [4];
+  // An entry holds {limit is one, limit less one [53:42], tlast, literal/length symbol, ring token}.
+  // The limit is taken as the token enters, so a block that waits here for a free histogram keeps the
+  // limit of the cycle in which its first token was taken.
+  logic [54:0] fifo_entry [4];
   logic [1:0]  fifo_write;
   logic [1:0]  fifo_read;
   logic [2:0]  fifo_count;
@@ -172,11 +179,14 @@ module dhe_ingest
   logic [31:0] head_token;
   logic [8:0]  head_symbol;
   logic        head_last;
+  logic [11:0] head_limit;
+  logic        head_limit_one;
   logic        pop;
 
   always_ff @(posedge clk) begin
     if (pin_valid) begin
-      fifo_entry[fifo_write] <= {pin_last, literal_symbol, distance_extra, distance_symbol, length_extra, table_word, table_field};
+      fifo_entry[fifo_write] <= {limit_last == 12'd0, limit_last, pin_last, literal_symbol, distance_extra, distance_symbol,
+                                 length_extra, table_word, table_field};
     end
   end
 
@@ -196,6 +206,8 @@ module dhe_ingest
   assign head_token = fifo_entry[fifo_read][31:0];
   assign head_symbol = fifo_entry[fifo_read][40:32];
   assign head_last = fifo_entry[fifo_read][41];
+  assign head_limit = fifo_entry[fifo_read][53:42];
+  assign head_limit_one = fifo_entry[fifo_read][54];
 
   // Ready, one cycle ahead
   // The flop sees neither the token on the pins nor the one that it admits next, so we keep room
@@ -219,6 +231,8 @@ module dhe_ingest
   logic        current_hist;
   logic [12:0] block_count;
   logic        block_full;
+  logic [11:0] block_last;
+  logic [11:0] limit_now;
   logic [2:0]  slot;
   logic [10:0] allocated_words;
   logic        ring_room;
@@ -226,7 +240,9 @@ module dhe_ingest
   logic        queue_room;
   logic        flush;
 
-  assign closing = head_last || block_full;
+  // The first token of a block closes it at a limit of one.
+  assign closing = head_last || (block_open ? block_full : head_limit_one);
+  assign limit_now = block_open ? block_last : head_limit;
   assign queue_room = 3'(queue_count + 3'(block_valid)) < 3'd4;
 
   assign pop = head_valid
@@ -251,7 +267,7 @@ module dhe_ingest
       block_open <= !closing;
       current_hist <= current_hist ^ closing;
       block_count <= closing ? 13'd0 : block_count + 13'd1;
-      block_full <= !closing && block_count == 13'(BLOCK_TOKENS - 2);
+      block_full <= !closing && block_count + 13'd1 == 13'(limit_now);
       slot <= closing ? 3'd0 : slot + 3'd1;
       allocated_words <= allocated_words + 11'(slot == 3'd0);
     end else if (flush) begin
@@ -260,6 +276,12 @@ module dhe_ingest
       block_count <= 13'd0;
       block_full <= 1'b0;
       slot <= 3'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop && !block_open) begin
+      block_last <= head_limit;
     end
   end
 

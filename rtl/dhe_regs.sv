@@ -22,10 +22,13 @@ module dhe_regs (
   input  logic        output_stall,
   input  logic        header_cycles_valid,
   input  logic [11:0] header_cycles,
-  input  logic [5:0]  status
+  input  logic [5:0]  status,
+
+  // Block limit, less one
+  output logic [11:0] limit_last
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4448_4501;
+  localparam logic [31:0] ID_VALUE = 32'h4448_4502;
 
   localparam logic [7:0] ADDRESS_ID = 8'h00;
   localparam logic [7:0] ADDRESS_CONTROL = 8'h01;
@@ -37,6 +40,7 @@ module dhe_regs (
   localparam logic [7:0] ADDRESS_STALL_CYCLES = 8'h07;
   localparam logic [7:0] ADDRESS_HEADER_LAST = 8'h08;
   localparam logic [7:0] ADDRESS_HEADER_MAX = 8'h09;
+  localparam logic [7:0] ADDRESS_BLOCK_LIMIT = 8'h0A;
 
   // Request crossing
   logic request;
@@ -117,11 +121,18 @@ module dhe_regs (
   logic write_control;
   logic write_scratch;
   logic count_clear;
+  logic limit_in_range;
+  logic write_limit;
 
   assign perform = state == ACCESS_PERFORM;
   assign write_control = perform && write && address == ADDRESS_CONTROL;
   assign write_scratch = perform && write && address == ADDRESS_SCRATCH;
   assign count_clear = write_control && write_data[0];
+
+  // A limit outside 1 to 4,096 is ignored.
+  assign limit_in_range = write_data[31:13] == 19'd0
+                        && (write_data[12] ? write_data[11:0] == 12'd0 : write_data[11:0] != 12'd0);
+  assign write_limit = perform && write && address == ADDRESS_BLOCK_LIMIT && limit_in_range;
 
   // Registers
   logic [31:0] scratch;
@@ -137,6 +148,14 @@ module dhe_regs (
       scratch <= '0;
     end else if (write_scratch) begin
       scratch <= write_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      limit_last <= 12'hFFF;
+    end else if (write_limit) begin
+      limit_last <= write_data[11:0] - 12'd1;
     end
   end
 
@@ -184,6 +203,7 @@ module dhe_regs (
       ADDRESS_STALL_CYCLES: read_value = stall_cycles;
       ADDRESS_HEADER_LAST:  read_value = {20'd0, header_last};
       ADDRESS_HEADER_MAX:   read_value = {20'd0, header_max};
+      ADDRESS_BLOCK_LIMIT:  read_value = {19'd0, 13'(limit_last) + 13'd1};
       default:              read_value = 32'd0;
     endcase
   end

@@ -27,7 +27,7 @@ module dhe_tap
   input  logic [8*BIST_MACROS-1:0] bist_result_address
 );
 
-  localparam logic [31:0] IDCODE_VALUE = 32'h1DE5_0001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h2DE5_0001;
   localparam int STATUS_BITS = 24 + 8 * BIST_MACROS;
 
   localparam logic [3:0] INSTRUCTION_IDCODE = 4'b0001;

@@ -11,7 +11,7 @@ module dhe_tap_chain_tb;
   localparam logic [3:0] IR_BIST_RUN = 4'b1000;
   localparam logic [3:0] IR_BIST_STATUS = 4'b1001;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
-  localparam logic [31:0] IDCODE_VALUE = 32'h1DE5_0001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h2DE5_0001;
   localparam realtime WATCHDOG = 2_000_000.0;
 
   // The faulty SRAM of the BIST run

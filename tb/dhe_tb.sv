@@ -11,6 +11,10 @@ module dhe_tb;
   // After rst_n the SRAM enables stay off for 16 cycles, then the histograms clear for 128
   localparam int CLEAR_CYCLES = 144;
   localparam int HEADER_LIMIT = 2048;
+
+  // n blocks of at most k tokens are taken within n * max(k, 2,048) + 4,096 cycles
+  localparam int SHORT_BLOCK_CYCLES = 2048;
+  localparam int SHORT_RUN_CYCLES = 4096;
   localparam int BIST_POLLS = 2000;
   localparam int HELD_POLLS = 12;
   localparam int TAP_BITS = 2048;
@@ -19,6 +23,9 @@ module dhe_tb;
   // cfg_clk cycles that clk stays stopped after cfg_rst_n is released, past the front end's reset
   // and acknowledge synchronizers
   localparam int CFG_STOPPED_CYCLES = 10;
+
+  // cfg_clk cycles that a request waits for a stopped clk
+  localparam int HELD_REQUEST_CYCLES = 4;
 
   // The header's last bits can wait in the packer for the block's code tables and for a full beat,
   // so the latency at the ports may exceed the header time counted inside by up to this much.
@@ -35,7 +42,9 @@ module dhe_tb;
   localparam logic [7:0] REG_STALL_CYCLES = 8'h07;
   localparam logic [7:0] REG_HEADER_LAST = 8'h08;
   localparam logic [7:0] REG_HEADER_MAX = 8'h09;
-  localparam logic [31:0] ID_VALUE = 32'h4448_4501;
+  localparam logic [7:0] REG_BLOCK_LIMIT = 8'h0a;
+  localparam logic [31:0] ID_VALUE = 32'h4448_4502;
+  localparam logic [31:0] LIMIT_RESET = 32'd4096;
   localparam logic [31:0] STATUS_IDLE = 32'h0000_0001;
   localparam logic [31:0] STATUS_BIST_DONE = 32'h0000_0005;
   localparam logic [31:0] STATUS_BIST_HOLD = 32'h0000_0004;
@@ -52,7 +61,7 @@ module dhe_tb;
   localparam logic [3:0] IR_BIST_STATUS = 4'b1001;
   localparam logic [3:0] IR_TEST_SETUP = 4'b1010;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
-  localparam logic [31:0] IDCODE_VALUE = 32'h1DE5_0001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h2DE5_0001;
   localparam logic [15:0] TEST_SETUP_RESET = 16'h03ff;
 
   // A tms walk over all 32 arcs of the controller, from Run-Test/Idle back to it with tdi low, and
@@ -219,6 +228,26 @@ module dhe_tb;
   logic [3:0] instruction;
   logic bist_request;
   bit port_held = 1'b0;
+
+  // BLOCK_LIMIT as written, and the writes since logging started
+  logic [31:0] limit_now = LIMIT_RESET;
+  logic [31:0] logged_limit;
+  realtime write_request [$];
+  realtime write_acknowledge [$];
+  logic [31:0] write_result [$];
+
+  realtime request_rise;
+  realtime acknowledge_rise;
+  int acknowledge_tokens;
+
+  always @(posedge cfg_req) begin
+    request_rise = $realtime;
+  end
+
+  always @(posedge cfg_ack) begin
+    acknowledge_rise = $realtime;
+    acknowledge_tokens = u_streams.log_count;
+  end
 
   // Once the TAP has seen a BIST run, the token port stays held until the request falls
   always @(posedge sample) begin
@@ -545,6 +574,211 @@ module dhe_tb;
     dhe_fault_pkg::stuck_enable = 1'b0;
   endtask
 
+  // BLOCK_LIMIT helpers
+  function automatic logic [31:0] written_limit(input logic [31:0] current, input logic [31:0] value);
+    return (value >= 1 && value <= LIMIT_RESET) ? value : current;
+  endfunction
+
+  task automatic limit_write(input logic [31:0] value);
+    u_cfg.write(REG_BLOCK_LIMIT, value);
+    limit_now = written_limit(limit_now, value);
+    write_request.push_back(request_rise);
+    write_acknowledge.push_back(acknowledge_rise);
+    write_result.push_back(limit_now);
+  endtask
+
+  // A case with a limits file. Its writes are made while the source holds the token that follows
+  // them, so every block takes a known limit. With preset the bench has already written the
+  // case's first limit before a reset or a BIST run, and it is read back instead of written.
+  task automatic start_limit_case(input string name, input int gaps, input int ready, input bit preset);
+    logic [31:0] expected;
+    int entry;
+    u_streams.load_case(name);
+    if (u_streams.limit_count == 0) begin
+      fatal($sformatf("case %s has no limits file", name));
+    end
+    entry = 0;
+    if (preset) begin
+      expected = limit_now;
+      for (; entry < u_streams.limit_count && u_streams.limit_token(entry) == 0; entry++) begin
+        expected = written_limit(expected, u_streams.limit_value(entry));
+      end
+      expect_register(REG_BLOCK_LIMIT, expected, {"BLOCK_LIMIT before case ", name});
+      limit_now = expected;
+    end
+    u_streams.hold_at = entry < u_streams.limit_count ? u_streams.limit_token(entry) : -1;
+    wait_ready();
+    u_streams.start_case(gaps, ready);
+    fork
+      play_limit_writes(entry);
+    join_none
+  endtask
+
+  task automatic play_limit_writes(input int first);
+    for (int entry = first; entry < u_streams.limit_count; entry++) begin
+      wait (u_streams.next_token == u_streams.hold_at);
+      limit_write(u_streams.limit_value(entry));
+      u_streams.hold_at = entry + 1 < u_streams.limit_count ? u_streams.limit_token(entry + 1) : -1;
+    end
+  endtask
+
+  // Decoded runs. Their block boundaries depend on when a write lands, so the output is decoded
+  // and every block is held to the limits that the write window allows for its first token.
+  task automatic start_decoded();
+    logic [31:0] status;
+    int polls;
+    wait_ready();
+    polls = 0;
+    do begin
+      u_cfg.read(REG_STATUS, status);
+      polls++;
+    end while ((status !== STATUS_IDLE || m_axis_tvalid !== 1'b0) && polls < 1000);
+    if (status !== STATUS_IDLE || u_streams.stream_open) begin
+      fatal($sformatf("STATUS %h and a stream open before a decoded run", status));
+    end
+    logged_limit = limit_now;
+    write_request.delete();
+    write_acknowledge.delete();
+    write_result.delete();
+    u_streams.start_log();
+  endtask
+
+  // The open stream ends on one more token with tlast, and the check waits for its last beat. The
+  // token on the bus may still be taken at the next edge, so the source stops a cycle before the
+  // last token, or that take would count as the last one.
+  task automatic finish_decoded(input string what);
+    u_streams.stop_source();
+    @(negedge clk);
+    u_streams.filler_end_permille = 0;
+    u_streams.filler_gap_percent = 0;
+    u_streams.send_filler(1, 1'b1);
+    for (int count = 0; u_streams.capture_streams != u_streams.log_streams; count++) begin
+      @(negedge clk);
+      if (count > 200000) begin
+        fatal($sformatf("%s: %0d of %0d streams ended on m_axis", what, u_streams.capture_streams,
+                        u_streams.log_streams));
+      end
+    end
+    u_streams.logging = 1'b0;
+    decode_what = what;
+    decode_pending = 1'b1;
+    wait (!decode_pending);
+  endtask
+
+  // Checks of decoded runs, served by a single process so that the decoder's code exists once
+  bit decode_pending = 1'b0;
+  string decode_what;
+
+  initial begin
+    forever begin
+      wait (decode_pending);
+      check_decoded(decode_what);
+      decode_pending = 1'b0;
+    end
+  end
+
+  task automatic check_decoded(input string what);
+    logic [72:0] beat;
+    logic [31:0] low;
+    logic [31:0] high;
+    int beat_index;
+    int first;
+    int last;
+    int count;
+    int windows;
+    realtime taken;
+    bit fits;
+
+    // Streams
+    dhe_tb_inflate::clear();
+    beat_index = 0;
+    while (beat_index < u_streams.capture_count) begin
+      dhe_tb_inflate::stream_bytes.delete();
+      do begin
+        beat = u_streams.capture_beat[beat_index];
+        if (!beat[72] && beat[71:64] != 8'hff
+            || !(beat[71:64] inside {8'h01, 8'h03, 8'h07, 8'h0f, 8'h1f, 8'h3f, 8'h7f, 8'hff})) begin
+          error($sformatf("%s: beat %0d has tkeep %h and tlast %b", what, beat_index, beat[71:64], beat[72]));
+        end
+        for (int lane = 0; lane < 8; lane++) begin
+          if (beat[64 + lane]) begin
+            dhe_tb_inflate::stream_bytes.push_back(beat[8 * lane +: 8]);
+          end
+        end
+        beat_index++;
+      end while (!beat[72] && beat_index < u_streams.capture_count);
+      if (!beat[72]) begin
+        error($sformatf("%s: the output ends without tlast", what));
+        return;
+      end
+      if (!dhe_tb_inflate::read_stream()) begin
+        error($sformatf("%s: the stream that ends at beat %0d does not decode: %s", what, beat_index - 1,
+                        dhe_tb_inflate::fault));
+        return;
+      end
+    end
+
+    // Tokens
+    if (dhe_tb_inflate::tokens.size() != u_streams.log_count) begin
+      error($sformatf("%s: %0d tokens decoded, %0d taken", what, dhe_tb_inflate::tokens.size(), u_streams.log_count));
+      return;
+    end
+    for (int index = 0; index < u_streams.log_count; index++) begin
+      if (dhe_tb_inflate::tokens[index] !== dhe_tb_inflate::significant(u_streams.log_token[index][31:0])) begin
+        error($sformatf("%s: token %0d decodes to %h, %h was taken", what, index, dhe_tb_inflate::tokens[index],
+                        u_streams.log_token[index][31:0]));
+        return;
+      end
+    end
+
+    // Blocks against the limits that their first tokens may have taken
+    first = 0;
+    windows = 0;
+    foreach (dhe_tb_inflate::block_tokens[block]) begin
+      count = dhe_tb_inflate::block_tokens[block];
+      last = first + count - 1;
+      if (count == 0) begin
+        error($sformatf("%s: block %0d holds no token", what, block));
+        return;
+      end
+      for (int index = first; index < last; index++) begin
+        if (u_streams.log_token[index][32]) begin
+          error($sformatf("%s: block %0d goes on past token %0d, which has tlast", what, block, index));
+          return;
+        end
+      end
+      if (u_streams.log_token[last][32] !== dhe_tb_inflate::block_final[block]) begin
+        error($sformatf("%s: block %0d has BFINAL %b and its last token %0d tlast %b", what, block,
+                        dhe_tb_inflate::block_final[block], last, u_streams.log_token[last][32]));
+      end
+
+      // Old limit before cfg_req rises, new one after cfg_ack rises
+      taken = u_streams.log_time[first] + SAMPLE_LEAD;
+      low = logged_limit;
+      high = logged_limit;
+      foreach (write_result[entry]) begin
+        if (taken > write_acknowledge[entry]) begin
+          low = write_result[entry];
+          high = write_result[entry];
+        end else begin
+          if (taken > write_request[entry]) begin
+            high = write_result[entry];
+          end
+          break;
+        end
+      end
+      windows += low != high;
+      fits = dhe_tb_inflate::block_final[block] ? (count <= low || count <= high) : (count == low || count == high);
+      if (!fits) begin
+        error($sformatf("%s: block %0d of tokens %0d to %0d holds %0d (BFINAL %b), and its first token allows a limit of %0d or %0d",
+                        what, block, first, last, count, dhe_tb_inflate::block_final[block], low, high));
+      end
+      first = last + 1;
+    end
+    $display("%s: %0d tokens in %0d blocks decoded, %0d writes, %0d blocks started inside a write",
+             what, u_streams.log_count, dhe_tb_inflate::block_tokens.size(), write_result.size(), windows);
+  endtask
+
   // Resets
   task automatic power_up();
     repeat (6) @(negedge cfg_clk);
@@ -636,10 +870,14 @@ module dhe_tb;
   // Header bound and short-block bound, for runs at full rate with no stall
   task automatic check_unstalled_case();
     int worst;
-    int worst_block;
     u_streams.check_headers();
     u_streams.check_short_block_bound();
-    worst = u_streams.worst_header(worst_block);
+    worst = -1;
+    for (int block = 0; block < u_streams.block_count; block++) begin
+      if (u_streams.header_beat_own(block) && u_streams.header_latency(block) > worst) begin
+        worst = u_streams.header_latency(block);
+      end
+    end
     if (worst - HEADER_WAIT > latency_floor) begin
       latency_floor = worst - HEADER_WAIT;
     end
@@ -724,7 +962,7 @@ module dhe_tb;
     expect_register(REG_HEADER_MAX, 32'h0, "HEADER_MAX after reset");
 
     // Unmapped and read-only addresses write nothing
-    unmapped = '{8'h0a, 8'h0b, 8'h0f, 8'h10, 8'h21, 8'h42, 8'h7f, 8'h80, 8'h83, 8'hff};
+    unmapped = '{8'h0b, 8'h0c, 8'h0f, 8'h10, 8'h21, 8'h42, 8'h7f, 8'h80, 8'h83, 8'hff};
     foreach (unmapped[index]) begin
       u_cfg.write(unmapped[index], 32'hffff_ffff);
       expect_register(unmapped[index], 32'h0, "unmapped address");
@@ -794,6 +1032,145 @@ module dhe_tb;
 
     // Exact counts at full rate
     run_stream("after_reset", 0, 100);
+
+    run_limit_register();
+    run_limit_writes();
+  endtask
+
+  // BLOCK_LIMIT as a register, with every bit of 12:0 set and cleared, the writes it must ignore
+  // and writes to its neighbours
+  task automatic run_limit_register();
+    logic [31:0] taken [8];
+    logic [31:0] ignored [11];
+    logic [7:0] neighbours [8];
+    logic [40:0] held [8];
+    logic [31:0] value;
+    bit done;
+
+    expect_register(REG_BLOCK_LIMIT, LIMIT_RESET, "BLOCK_LIMIT before any write");
+    taken = '{32'd1, 32'h0fff, 32'h1000, 32'h0aaa, 32'h0555, 32'h0800, 32'd2, 32'd7};
+    foreach (taken[index]) begin
+      limit_write(taken[index]);
+      expect_register(REG_BLOCK_LIMIT, taken[index], $sformatf("BLOCK_LIMIT after a write of %0d", taken[index]));
+    end
+
+    // Out of range, each of which would give another limit from its low bits
+    ignored = '{32'h0000_0000, 32'h0000_1001, 32'h0000_1002, 32'h0000_1010, 32'h0000_1100, 32'h0000_1800,
+                32'h0000_1fff, 32'h0000_3000, 32'hffff_e001, 32'h8000_0009, 32'hffff_ffff};
+    foreach (ignored[index]) begin
+      limit_write(ignored[index]);
+      expect_register(REG_BLOCK_LIMIT, 32'd7, $sformatf("BLOCK_LIMIT after a write of %h", ignored[index]));
+    end
+    for (int bit_index = 13; bit_index < 32; bit_index++) begin
+      limit_write((32'd1 << bit_index) | 32'd5);
+      expect_register(REG_BLOCK_LIMIT, 32'd7, $sformatf("BLOCK_LIMIT after a write with bit %0d set", bit_index));
+    end
+
+    // Other registers and addresses one bit away
+    u_cfg.write(REG_SCRATCH, 32'd5);
+    expect_register(REG_BLOCK_LIMIT, 32'd7, "BLOCK_LIMIT after a SCRATCH write");
+    limit_write(32'd9);
+    expect_register(REG_SCRATCH, 32'd5, "SCRATCH after a BLOCK_LIMIT write");
+    clear_counters();
+    expect_register(REG_BLOCK_LIMIT, 32'd9, "BLOCK_LIMIT after COUNT_CLEAR");
+    neighbours = '{8'h0b, 8'h08, 8'h0e, 8'h02, 8'h1a, 8'h2a, 8'h4a, 8'h8a};
+    foreach (neighbours[index]) begin
+      u_cfg.write(neighbours[index], 32'd5);
+      expect_register(REG_BLOCK_LIMIT, 32'd9, $sformatf("BLOCK_LIMIT after a write to %h", neighbours[index]));
+      if (!(neighbours[index] inside {REG_HEADER_LAST, REG_STATUS})) begin
+        expect_register(neighbours[index], 32'h0, "unmapped address beside BLOCK_LIMIT");
+      end
+    end
+
+    // Requests that wait for a stopped clk. The clk side then takes the access that the front end
+    // has held for several cfg_clk cycles. A read carries the value it must return.
+    held = '{{1'b1, REG_SCRATCH, 32'hffff_ffff}, {1'b0, REG_SCRATCH, 32'hffff_ffff},
+             {1'b1, REG_SCRATCH, 32'h0000_0000}, {1'b0, REG_SCRATCH, 32'h0000_0000},
+             {1'b1, REG_BLOCK_LIMIT, 32'h0000_0aaa}, {1'b0, REG_BLOCK_LIMIT, 32'h0000_0aaa},
+             {1'b1, REG_BLOCK_LIMIT, 32'h0000_0555}, {1'b0, REG_BLOCK_LIMIT, 32'h0000_0555}};
+    foreach (held[index]) begin
+      clk_enable = 1'b0;
+      fork
+        u_cfg.access(held[index][40], held[index][39:32], held[index][31:0], 12 + HELD_REQUEST_CYCLES, value, done);
+        begin
+          @(posedge cfg_req);
+          repeat (HELD_REQUEST_CYCLES) @(negedge cfg_clk);
+          clk_enable = 1'b1;
+        end
+      join
+      if (!held[index][40] && value !== held[index][31:0]) begin
+        error($sformatf("register %h reads %h after a read held for a stopped clk, expected %h", held[index][39:32],
+                        value, held[index][31:0]));
+      end
+    end
+    limit_now = 32'h0000_0555;
+  endtask
+
+  // Writes in traffic. A block whose first token waits for a histogram keeps the limit of the
+  // port, a lowered limit leaves the open block alone, and writes at random times land in
+  // streams at full rate and under back-pressure.
+  task automatic run_limit_writes();
+    limit_write(32'd2);
+    start_decoded();
+    u_streams.start_filler(100);
+    limit_write_on_waiting_token(32'd5, "a write of 5 while a first token waits at a limit of 2");
+    wait (u_streams.log_count >= acknowledge_tokens + 30);
+    limit_write_on_waiting_token(32'd1, "a write of 1 while a first token waits at a limit of 5");
+    wait (u_streams.log_count >= acknowledge_tokens + 12);
+    finish_decoded("writes while first tokens wait");
+
+    limit_write(LIMIT_RESET);
+    start_decoded();
+    u_streams.start_filler(100);
+    wait (u_streams.log_count >= 3000);
+    limit_write(32'd100);
+    wait (u_streams.log_count >= 4500);
+    finish_decoded("BLOCK_LIMIT lowered to 100 in a block of 3,000 tokens");
+
+    limit_writes_at_random(8000, 0, 100, "writes at random times at full rate");
+    limit_writes_at_random(3000, 30, 60, "writes at random times under back-pressure");
+  endtask
+
+  // Once s_axis_tready has been low for 8 cycles, the token at the head of the ingest waits. The
+  // write must then be acknowledged before any further token is taken.
+  task automatic limit_write_on_waiting_token(input logic [31:0] value, input string what);
+    int low;
+    int tokens;
+    low = 0;
+    for (int count = 0; low < 8; count++) begin
+      @(posedge sample);
+      low = s_axis_tready === 1'b0 ? low + 1 : 0;
+      if (count > 20000) begin
+        fatal($sformatf("%s: s_axis_tready never stayed low", what));
+      end
+    end
+    tokens = u_streams.log_count;
+    limit_write(value);
+    if (acknowledge_tokens != tokens) begin
+      fatal($sformatf("%s: %0d tokens were taken before cfg_ack rose, so no token waited through the write",
+                      what, acknowledge_tokens - tokens));
+    end
+  endtask
+
+  task automatic limit_writes_at_random(input int tokens, input int gaps, input int ready, input string what);
+    logic [31:0] values [16];
+    int delay;
+    values = '{32'd1, 32'd2, 32'd5, 32'd9, 32'd16, 32'd64, 32'd255, 32'd512, 32'd1000, 32'd2047, 32'd2048,
+               32'd4095, 32'd4096, 32'd0, 32'd4097, 32'hffff_e003};
+    start_decoded();
+    u_streams.filler_end_permille = 2;
+    u_streams.filler_gap_percent = gaps;
+    u_streams.start_filler(ready);
+    while (u_streams.log_count < tokens) begin
+      delay = u_streams.random_word() % 2500;
+      for (int count = 0; count < delay && u_streams.log_count < tokens; count++) begin
+        @(negedge clk);
+      end
+      if (u_streams.log_count < tokens) begin
+        limit_write(values[u_streams.random_word() % 16]);
+      end
+    end
+    finish_decoded(what);
   endtask
 
   task automatic run_resets();
@@ -849,7 +1226,7 @@ module dhe_tb;
         u_cfg.abort = 1'b1;
       end
     join
-    cfg_reset_tail('{32'h5eed_0002, 32'h5eed_0003}, 0, "cfg_rst_n before cfg_ack");
+    cfg_reset_tail(REG_SCRATCH, '{32'h5eed_0002, 32'h5eed_0003}, 32'h5eed_00ff, 0, "cfg_rst_n before cfg_ack");
 
     // cfg_rst_n after the acknowledge, before it falls
     fork
@@ -862,7 +1239,7 @@ module dhe_tb;
         u_cfg.abort = 1'b1;
       end
     join
-    cfg_reset_tail('{32'h5eed_0004, 32'h5eed_0004}, 0, "cfg_rst_n after cfg_ack");
+    cfg_reset_tail(REG_SCRATCH, '{32'h5eed_0004, 32'h5eed_0004}, 32'h5eed_00ff, 0, "cfg_rst_n after cfg_ack");
     finish_case();
     check_unstalled_case();
     check_counters("after cfg_rst_n", 2 * u_streams.block_count);
@@ -895,18 +1272,119 @@ module dhe_tb;
         u_cfg.abort = 1'b1;
       end
     join
-    cfg_reset_tail('{32'h5eed_0005, 32'h5eed_0005}, CFG_STOPPED_CYCLES,
+    cfg_reset_tail(REG_SCRATCH, '{32'h5eed_0005, 32'h5eed_0005}, 32'h5eed_00ff, CFG_STOPPED_CYCLES,
                    "cfg_rst_n after cfg_ack with clk stopped");
     finish_case();
     check_unstalled_case();
     check_counters("after cfg_rst_n with clk stopped", 4 * u_streams.block_count);
+
+    run_limit_resets();
+  endtask
+
+  // Each reset alone in traffic with BLOCK_LIMIT set. rst_n returns it to 4,096 while cfg_rst_n and
+  // trst_n leave it, and a write cut off by cfg_rst_n leaves the old or the new value.
+  task automatic run_limit_resets();
+    logic [31:0] value;
+    bit done;
+    int tokens;
+
+    // rst_n at a limit of 450, read in the first cycle after the release. after_reset holds a
+    // stream of 500 tokens, which a limit of 450 would split.
+    limit_write(32'd450);
+    u_streams.load_case("after_reset");
+    wait_ready();
+    tokens = u_streams.tokens_taken;
+    u_streams.start_filler(100);
+    wait (u_streams.tokens_taken >= tokens + 1000);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (4) @(negedge clk);
+    u_streams.in_reset = 1'b1;
+    u_streams.start_case(0, 100);
+    repeat (12) @(negedge clk);
+    rst_n = 1'b1;
+    u_streams.in_reset = 1'b0;
+    mark_release();
+    limit_now = LIMIT_RESET;
+    fork
+      begin
+        u_cfg.access(1'b0, REG_BLOCK_LIMIT, '0, 60, value, done);
+        if (value !== LIMIT_RESET) begin
+          error($sformatf("BLOCK_LIMIT reads %h after rst_n", value));
+        end
+      end
+      finish_case();
+    join
+    check_clear_time("rst_n at a limit of 450");
+    check_unstalled_case();
+    check_counters("after rst_n at a limit of 450", u_streams.block_count);
+
+    // cfg_rst_n, then trst_n, in traffic at a limit of 9
+    limit_write(32'd9);
+    clear_counters();
+    start_limit_case("limit_nine", 0, 100, 1'b1);
+    wait (u_streams.next_token >= 60);
+    @(negedge cfg_clk);
+    #(1.0);
+    cfg_rst_n = 1'b0;
+    repeat (3) @(negedge cfg_clk);
+    if (cfg_ack !== 1'b0) begin
+      error($sformatf("cfg_ack %b in cfg_rst_n", cfg_ack));
+    end
+    @(posedge cfg_clk);
+    #(1.0);
+    cfg_rst_n = 1'b1;
+    u_cfg.access(1'b0, REG_BLOCK_LIMIT, '0, 14, value, done);
+    if (value !== 32'd9) begin
+      error($sformatf("BLOCK_LIMIT reads %h after cfg_rst_n", value));
+    end
+    wait (u_streams.next_token >= 150);
+    load_instruction(IR_BYPASS);
+    u_tap.reset_in_shift(10);
+    after_tap_reset();
+    fork
+      begin
+        u_tap.idle(1);
+        expect_idcode("first shift after trst_n at a limit of 9");
+      end
+      expect_register(REG_BLOCK_LIMIT, 32'd9, "BLOCK_LIMIT after trst_n");
+    join
+    finish_case();
+    check_unstalled_case();
+    check_counters("limit_nine through cfg_rst_n and trst_n", u_streams.block_count);
+
+    // A BLOCK_LIMIT write cut off by cfg_rst_n, before and after cfg_ack
+    fork
+      u_cfg.access(1'b1, REG_BLOCK_LIMIT, 32'd77, 12, value, done);
+      begin
+        @(posedge cfg_req);
+        @(negedge cfg_clk);
+        #(1.0);
+        cfg_rst_n = 1'b0;
+        u_cfg.abort = 1'b1;
+      end
+    join
+    cfg_reset_tail(REG_BLOCK_LIMIT, '{32'd9, 32'd77}, 32'd78, 0, "cfg_rst_n before cfg_ack of a BLOCK_LIMIT write");
+    fork
+      u_cfg.access(1'b1, REG_BLOCK_LIMIT, 32'd79, 12, value, done);
+      begin
+        @(posedge cfg_ack);
+        @(negedge cfg_clk);
+        #(1.0);
+        cfg_rst_n = 1'b0;
+        u_cfg.abort = 1'b1;
+      end
+    join
+    cfg_reset_tail(REG_BLOCK_LIMIT, '{32'd79, 32'd79}, LIMIT_RESET, 0, "cfg_rst_n after cfg_ack of a BLOCK_LIMIT write");
+    limit_now = LIMIT_RESET;
   endtask
 
   // The front end holds cfg_ack low in reset, and the first access after it must complete. With
   // stopped above 0 the caller has stopped clk, which restarts that many cfg_clk cycles after the
   // release, with no request in between. The front end then leaves reset while the clk side still
   // holds the acknowledge of the access that the reset cut short.
-  task automatic cfg_reset_tail(input logic [31:0] allowed [2], input int stopped, input string what);
+  task automatic cfg_reset_tail(input logic [7:0] address, input logic [31:0] allowed [2], input logic [31:0] follow,
+                                input int stopped, input string what);
     logic [31:0] value;
     bit done;
     repeat (3) @(negedge cfg_clk);
@@ -921,12 +1399,12 @@ module dhe_tb;
       repeat (stopped) @(negedge cfg_clk);
       clk_enable = 1'b1;
     end
-    u_cfg.access(1'b0, REG_SCRATCH, '0, 14, value, done);
+    u_cfg.access(1'b0, address, '0, 14, value, done);
     if (value !== allowed[0] && value !== allowed[1]) begin
-      error($sformatf("%s: SCRATCH reads %h, expected %h or %h", what, value, allowed[0], allowed[1]));
+      error($sformatf("%s: register %h reads %h, expected %h or %h", what, address, value, allowed[0], allowed[1]));
     end
-    u_cfg.write(REG_SCRATCH, 32'h5eed_00ff);
-    expect_register(REG_SCRATCH, 32'h5eed_00ff, {what, ", then a write"});
+    u_cfg.write(address, follow);
+    expect_register(address, follow, {what, ", then a write"});
   endtask
 
   task automatic run_bist_tests();
@@ -1012,6 +1490,64 @@ module dhe_tb;
 
     // A request that rises again while an aborted run winds down
     bist_restart("BIST_RUN raised again in an aborted run");
+
+    run_bist_limits();
+  endtask
+
+  // BIST at limits of 9 and 1 with closed blocks waiting for the header builder, and the encoder
+  // reset of TEST_SETUP bit 10 at a limit of 1 with the output stalled. BLOCK_LIMIT must come
+  // through each run, and the traffic after it must follow at that limit.
+  task automatic run_bist_limits();
+    logic [31:0] status;
+    int tokens;
+    int still;
+
+    clear_counters();
+    start_limit_case("limit_bist", 0, 100, 1'b0);
+    while (!u_streams.complete) begin
+      wait (u_streams.paused || u_streams.complete);
+      if (u_streams.paused) begin
+        u_cfg.read(REG_STATUS, status);
+        if (status[6:4] == 3'd0) begin
+          fatal($sformatf("case limit_bist: STATUS %h with no block in flight at a BIST marker", status));
+        end
+        bist_once(10'h3ff, -1, 0, $sformatf("BIST at a limit of %0d", limit_now));
+        expect_register(REG_BLOCK_LIMIT, limit_now, "BLOCK_LIMIT after BIST");
+        u_streams.paused = 1'b0;
+      end
+    end
+    finish_case();
+    check_counters("limit_bist", u_streams.block_count);
+
+    // Encoder reset before BIST at a limit of 1
+    limit_write(32'd1);
+    wait_ready();
+    tokens = u_streams.tokens_taken;
+    u_streams.hold_check = 1'b0;
+    u_streams.start_filler(0);
+    still = 0;
+    for (int count = 0; count < 20000 && still < 2000; count++) begin
+      @(negedge clk);
+      still = u_streams.tokens_taken == tokens ? still + 1 : 0;
+      tokens = u_streams.tokens_taken;
+    end
+    u_streams.stop_source();
+    if (still < 2000 || m_axis_tvalid !== 1'b1) begin
+      error($sformatf("tokens still taken or m_axis_tvalid %b with the output stalled at a limit of 1", m_axis_tvalid));
+    end
+    write_test_setup(16'h07ff, TEST_SETUP_RESET, "encoder reset before BIST at a limit of 1");
+    bist_once(10'h3ff, -1, 0, "BIST with encoder reset at a limit of 1");
+    write_test_setup(TEST_SETUP_RESET, 16'h07ff, "encoder reset before BIST at a limit of 1");
+    repeat (4) @(posedge sample);
+    if (m_axis_tvalid !== 1'b0) begin
+      error("m_axis_tvalid high after an encoder reset at a limit of 1");
+    end
+    u_streams.hold_check = 1'b1;
+    clear_counters();
+    start_limit_case("limit_one", 0, 100, 1'b1);
+    finish_case();
+    check_unstalled_case();
+    check_counters("limit_one after the encoder reset", u_streams.block_count);
   endtask
 
   // A BIST close of a block of whole ring words, then an unchecked stream end and a checked case,
@@ -1295,6 +1831,39 @@ module dhe_tb;
     join
     u_streams.check_headers();
     check_counters("repeat_blocks", u_streams.block_count);
+
+    // Every limit edge, and writes between streams and into open blocks
+    clear_counters();
+    start_limit_case("limit_edges", 0, 100, 1'b0);
+    finish_case();
+    check_unstalled_case();
+    check_counters("limit_edges", u_streams.block_count);
+  endtask
+
+  // The workload's blocks at a limit of 512 are short blocks, taken at the short-block bound
+  task automatic run_short_limit();
+    int cycles;
+    int worst;
+    int worst_block;
+    real rate;
+    real bound;
+    clear_counters();
+    start_limit_case("workload_512", 0, 100, 1'b0);
+    finish_case();
+    cycles = u_streams.intake_cycles();
+    worst = u_streams.worst_header(worst_block);
+    rate = real'(u_streams.token_count) / real'(cycles);
+    bound = real'(u_streams.token_count) / real'(u_streams.block_count * SHORT_BLOCK_CYCLES + SHORT_RUN_CYCLES);
+    $display("FIGURE tokens_per_cycle_512 %0.4f", rate);
+    $display("FIGURE header_cycles_512 %0d", worst);
+    if (rate < bound) begin
+      error($sformatf("workload_512: %0.4f tokens a cycle, below the short-block bound's %0.4f", rate, bound));
+    end
+    if (worst > HEADER_LIMIT) begin
+      error($sformatf("workload_512: header latency %0d cycles at block %0d", worst, worst_block));
+    end
+    check_unstalled_case();
+    check_counters("workload_512", u_streams.block_count);
   endtask
 
   // Run selection
@@ -1313,7 +1882,10 @@ module dhe_tb;
     case (test)
       "workload": run_workload();
       "random": run_stream("random", 30, 60);
-      "short_blocks": run_stream("short_blocks", 0, 100);
+      "short_blocks": begin
+        run_stream("short_blocks", 0, 100);
+        run_short_limit();
+      end
       "sparse": run_stream("sparse", 0, 100);
       "neighbours": run_stream("neighbours", 0, 100);
       "wide_codes": run_stream("wide_codes", 0, 75);

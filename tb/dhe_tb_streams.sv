@@ -19,6 +19,7 @@ module dhe_tb_streams (
   localparam int TOKEN_DEPTH = 1 << 16;
   localparam int BEAT_DEPTH = 1 << 15;
   localparam int BLOCK_DEPTH = 1 << 10;
+  localparam int LIMIT_DEPTH = 1 << 8;
   localparam int PROGRESS_CYCLES = 20000;
   localparam int HEADER_LIMIT = 2048;
 
@@ -28,11 +29,13 @@ module dhe_tb_streams (
   logic [35:0] token_file [TOKEN_DEPTH];
   logic [75:0] beat_file [BEAT_DEPTH];
   logic [95:0] block_file [BLOCK_DEPTH];
+  logic [47:0] limit_file [LIMIT_DEPTH];
   string case_dir;
   string case_name;
   int token_count;
   int beat_count;
   int block_count;
+  int limit_count;
 
   // Cycle stamps of the case
   int offered_cycle [TOKEN_DEPTH];
@@ -52,6 +55,11 @@ module dhe_tb_streams (
   int streams_ended;
   int filler_left;
   bit filler_ends;
+  int filler_gap_percent;
+  int filler_end_permille;
+
+  // The source offers no token with this index until the bench moves it on (-1 for none)
+  int hold_at;
 
   // Sink
   int ready_percent;
@@ -83,6 +91,16 @@ module dhe_tb_streams (
   int bytes_taken;
   int stall_cycles;
 
+  // Every token taken and beat sent while logging, for runs whose output is decoded
+  bit logging;
+  int log_count;
+  int log_streams;
+  logic [32:0] log_token [TOKEN_DEPTH];
+  realtime log_time [TOKEN_DEPTH];
+  int capture_count;
+  int capture_streams;
+  logic [72:0] capture_beat [BEAT_DEPTH];
+
   initial begin
     s_axis_tdata = '0;
     s_axis_tvalid = 1'b0;
@@ -106,6 +124,15 @@ module dhe_tb_streams (
     streams_ended = 0;
     filler_left = -1;
     filler_ends = 1'b0;
+    filler_gap_percent = 0;
+    filler_end_permille = 0;
+    hold_at = -1;
+    limit_count = 0;
+    logging = 1'b0;
+    log_count = 0;
+    log_streams = 0;
+    capture_count = 0;
+    capture_streams = 0;
     ready_percent = 100;
     hold_final = 1'b0;
     ended_beats = 0;
@@ -163,6 +190,7 @@ module dhe_tb_streams (
 
   initial begin
     string file;
+    int descriptor;
     logic [23:0] last_token;
     logic [23:0] header_beat;
     logic [23:0] end_beat;
@@ -236,6 +264,28 @@ module dhe_tb_streams (
           || int'(previous_end) != beat_count - 1) begin
         fatal($sformatf("%s: the blocks do not cover the %0d tokens and %0d beats", file, token_count, beat_count));
       end
+
+      // BLOCK_LIMIT writes, in cases that have them
+      file = {case_dir, "/", case_name, ".limits.hex"};
+      limit_count = 0;
+      descriptor = $fopen(file, "r");
+      if (descriptor != 0) begin
+        $fclose(descriptor);
+        for (int index = 0; index < LIMIT_DEPTH; index++) begin
+          limit_file[index] = '1;
+        end
+        $readmemh(file, limit_file);
+        limit_count = checked_count(96'(limit_file[0]), LIMIT_DEPTH, file);
+        for (int index = 1; index <= limit_count; index++) begin
+          if ($isunknown(limit_file[index]) || int'(limit_file[index][47:32]) >= token_count
+              || (index > 1 && limit_file[index][47:32] < limit_file[index - 1][47:32])) begin
+            fatal($sformatf("%s: entry %0d is %h", file, index - 1, limit_file[index]));
+          end
+        end
+        if (limit_file[limit_count + 1] !== '1) begin
+          fatal($sformatf("%s: more entries than the count %0d", file, limit_count));
+        end
+      end
       load_pending = 1'b0;
     end
   end
@@ -267,6 +317,14 @@ module dhe_tb_streams (
     return block_file[block + 1][0];
   endfunction
 
+  function automatic int limit_token(int entry);
+    return int'(limit_file[entry + 1][47:32]);
+  endfunction
+
+  function automatic logic [31:0] limit_value(int entry);
+    return limit_file[entry + 1][31:0];
+  endfunction
+
   function automatic int marker_count();
     int markers;
     markers = 0;
@@ -289,6 +347,14 @@ module dhe_tb_streams (
     restart = 1'b1;
     last_progress = cycle;
     watch_progress = 1'b1;
+  endtask
+
+  task automatic start_log();
+    log_count = 0;
+    log_streams = 0;
+    capture_count = 0;
+    capture_streams = 0;
+    logging = 1'b1;
   endtask
 
   task automatic start_filler(input int ready);
@@ -336,15 +402,18 @@ module dhe_tb_streams (
     if (!offer_open) begin
       s_axis_tvalid = 1'b0;
       bus_mode = source_mode;
-      if (source_mode == SOURCE_CASE && !paused && next_token < token_count && !chance(gap_percent)) begin
+      if (source_mode == SOURCE_CASE && !paused && next_token < token_count && next_token != hold_at
+          && !chance(gap_percent)) begin
         s_axis_tdata = token_file[next_token + 1][31:0];
         s_axis_tlast = token_file[next_token + 1][32];
         s_axis_tvalid = 1'b1;
         offered_cycle[next_token] = cycle;
         offer_open = 1'b1;
-      end else if (source_mode == SOURCE_FILLER && filler_left != 0) begin
+      end else if (source_mode == SOURCE_FILLER && filler_left != 0
+                   && (filler_gap_percent == 0 || !chance(filler_gap_percent))) begin
         s_axis_tdata = random_word();
-        s_axis_tlast = filler_ends && filler_left == 1;
+        s_axis_tlast = (filler_ends && filler_left == 1)
+                       || (filler_end_permille > 0 && filler_left < 0 && random_word() % 1000 < filler_end_permille);
         s_axis_tvalid = 1'b1;
         offer_open = 1'b1;
       end
@@ -397,6 +466,15 @@ module dhe_tb_streams (
       last_progress = cycle;
       stream_open = !s_axis_tlast;
       streams_ended += s_axis_tlast;
+      if (logging && log_count >= TOKEN_DEPTH) begin
+        fatal($sformatf("more than %0d tokens in a decoded run", TOKEN_DEPTH));
+      end
+      if (logging) begin
+        log_token[log_count] = {s_axis_tlast, s_axis_tdata};
+        log_time[log_count] = $realtime;
+        log_count++;
+        log_streams += s_axis_tlast;
+      end
       if (bus_mode == SOURCE_CASE) begin
         taken_cycle[next_token] = cycle;
         if (next_token == 0) begin
@@ -415,6 +493,14 @@ module dhe_tb_streams (
       bytes_taken += $countones(m_axis_tkeep);
       ended_beats += m_axis_tlast;
       last_progress = cycle;
+      if (logging && capture_count >= BEAT_DEPTH) begin
+        fatal($sformatf("more than %0d beats in a decoded run", BEAT_DEPTH));
+      end
+      if (logging) begin
+        capture_beat[capture_count] = {m_axis_tlast, m_axis_tkeep, m_axis_tdata};
+        capture_count++;
+        capture_streams += m_axis_tlast;
+      end
       if (checking) begin
         check_beat();
       end
@@ -453,6 +539,13 @@ module dhe_tb_streams (
       start = beat_cycle[block_end_beat(block - 1)];
     end
     return beat_cycle[block_header_beat(block)] - start;
+  endfunction
+
+  // A short block closed by its limit inside a stream can end in the beat that holds its header's
+  // end. That beat then also waits for the next block's header, so its latency at the ports says
+  // nothing about the header time counted inside.
+  function automatic bit header_beat_own(int block);
+    return block_header_beat(block) != block_end_beat(block) || block + 1 == block_count || !block_follows(block + 1);
   endfunction
 
   // The block's own part, an upper bound of the header time counted inside
