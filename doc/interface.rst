@@ -73,8 +73,8 @@ writes nothing.
 Index     Name              Kind  Contents
 ========  ================  ====  =============================================================
 0x00      ID                RO    ``32'h44484502`` (block code and version 2)
-0x01      CONTROL           RW    bit 0 COUNT_CLEAR: write 1 to clear the counters, reads 0;
-                                  other bits read 0
+0x01      CONTROL           RW    bit 0 COUNT_CLEAR: write 1 to clear the counters and
+                                  HEADER_MAX, reads 0; other bits read 0
 0x02      STATUS            RO    bit 0 idle, bit 1 clearing, bit 2 bist_hold, bits 6:4 blocks in
                                   flight (closed blocks whose end-of-block code has not entered the
                                   packer), other bits 0
@@ -90,12 +90,14 @@ Index     Name              Kind  Contents
 ========  ================  ====  =============================================================
 
 The counters at 0x04 to 0x07 wrap at 2^32. The header time is counted inside the block, from the later
-of the block's last token being taken and the previous block's end-of-block code entering the packer, to
-the header's last bits entering the packer. It differs from the header latency at the ports where bits
+of the cycle in which the block's last token is taken (for a block closed by a BIST request, the cycle
+in which the request closes it) and the previous block's end-of-block code entering the packer, to the
+header's last bits entering the packer. It differs from the header latency at the ports where bits
 wait in the packer for a full beat. For a block that is offered to an idle encoder, with the output
 never stalled, the header time depends only on the block. ``idle`` is 1 when no token is held, no block
-is in flight and the packer holds no full beat. ``clearing`` is 1 while the histograms are cleared after
-a reset or a BIST run. ``bist_hold`` is 1 while a BIST run holds the token port.
+is in flight and the packer holds no beat to send (a stream's last beat included). ``clearing`` is 1
+while the histograms are cleared after a reset or a BIST run. ``bist_hold`` is 1 while a BIST run holds
+the token port.
 
 BLOCK_LIMIT sets how many tokens a block may hold (see the specification's *Blocks and streams*).
 A block uses the limit in force when its first token is taken at ``s_axis``, and keeps it until it
@@ -137,7 +139,8 @@ Code     Instruction   Bits   Data register
 1000     BIST_RUN      1      the BIST request; Update-DR loads it, Capture-DR reads it back
 1001     BIST_STATUS   104    read only; captured at Capture-DR (layout below)
 1010     TEST_SETUP    16     bits 9:0 SRAM enables (reset ``10'h3FF``), bit 10 encoder reset
-                              before BIST (reset 0), other bits read 0
+                              before BIST (reset 0), other bits read 0. Taken when the BIST
+                              request rises, so a load during a run acts at the next run
 1111     BYPASS        1      captures 0
 =======  ============  =====  ==============================================================
 
@@ -176,23 +179,28 @@ BIST sequence
 =============
 
 1. The TAP loads BIST_RUN with 1. The request crosses to clk.
-2. On the rising edge of the synchronized request, the block becomes *waiting*. The ingest closes the
-   current block, if it holds a token, as on ``s_axis_tlast`` but without BFINAL, and holds
-   ``s_axis_tready`` low. The blocks in flight drain to the output. Output bits of the open stream
-   that do not fill a beat stay in the packer. If TEST_SETUP bit 10 is set, the encoder is reset at
-   once instead, for an output that never drains: tokens and output bits held in the block are
-   dropped as on ``rst_n``, and the next output beat starts a new stream. The token source must then
-   start a new stream too, because the tokens that follow may not refer back to data that was
-   dropped, or the new output stream does not decode.
+2. On the rising edge of the synchronized request, the block becomes *waiting* and holds
+   ``s_axis_tready`` low. The ingest closes the current block, if it holds a token, as on
+   ``s_axis_tlast`` but without BFINAL, once the tokens that it holds have been counted into its
+   histogram. A request that drops before then may leave the block open. The blocks in flight drain to
+   the output. Output bits of the open stream that do not fill a beat stay in the packer. If TEST_SETUP
+   bit 10 is set, the encoder is reset at once instead, for an output that never drains: tokens and
+   output bits held in the block are dropped as on ``rst_n``, and the next output beat starts a new
+   stream. The registers keep their values. The token source must then start a new stream too, because
+   the tokens that follow may not refer back to data that was dropped, or the new output stream does
+   not decode.
 3. Once the encoder is idle the run starts (*running*): the SRAM select changes, every SRAM enable is
    held off for 16 cycles, and March C- runs on the enabled SRAMs. At the end the select changes back
    and the enables are held off for 16 cycles again.
 4. The histograms are cleared (128 cycles), and *done* is set with the results.
-5. The block stays held with its results until the TAP drops the request. Then done and the results
-   clear, and ``s_axis_tready`` returns. The stream that was open continues.
+5. The block stays held with its results until the TAP drops the request, or until ``rst_n``. When
+   the request drops, done and the results clear, and ``s_axis_tready`` returns. The stream that was
+   open continues.
 
 A new run starts only on a rising edge of the synchronized request that the clk side has seen, so a
-request that is still high after a reset does not start a second run.
+request that is still high after a reset does not start a second run. A request that is high when
+``rst_n`` ends starts no run, even one that rose during the reset. To start one, the TAP loads
+BIST_RUN with 0 and then 1.
 
 Resets
 ======
@@ -205,12 +213,14 @@ Reset        Domain    A reset of this domain alone
 ===========  ========  =========================================================================
 rst_n        clk       Encoder, registers and BIST sequencer return to idle. Tokens and output
                        bits held in the block are dropped, and the next output beat starts a new
-                       stream. ``s_axis_tready`` and ``m_axis_tvalid`` are low. Counters, SCRATCH
-                       and HEADER_MAX clear, and BLOCK_LIMIT returns to 4,096. After the synchronizer releases, every SRAM enable is
-                       held off for 16 cycles, then both histograms are cleared (128 cycles) before
-                       the first token is taken. A register request waits, unacknowledged, until the
-                       clear ends. A running BIST stops, but a finished run's results stay until the
-                       next start or until the TAP drops the request.
+                       stream. ``s_axis_tready`` and ``m_axis_tvalid`` are low. Counters,
+                       SCRATCH, HEADER_LAST and HEADER_MAX clear, and BLOCK_LIMIT returns to
+                       4,096. After the synchronizer releases, every SRAM enable is held off for
+                       16 cycles, then both histograms are cleared (128 cycles) before the first
+                       token is taken. A register request waits, unacknowledged, until the clear
+                       ends. A running BIST stops. A finished run's results stay until the next
+                       start or until the TAP drops the request, while the token port opens
+                       after the clear.
 cfg_rst_n    cfg_clk   The front end drops its request and ``cfg_ack``. The clk side finishes an
                        access that it had started and returns to idle when it sees the request low.
                        A request that was not yet acknowledged is lost and must be repeated. A write
@@ -219,9 +229,10 @@ cfg_rst_n    cfg_clk   The front end drops its request and ``cfg_ack``. The clk 
                        three ``cfg_clk`` cycles of ``cfg_rst_n`` rising, and every block whose first
                        token is taken after that uses the value that a read then returns.
 trst_n       tck       The TAP goes to Test-Logic-Reset at once, with or without ``tck``, with
-                       IDCODE selected and TEST_SETUP at its reset value. The BIST request drops,
-                       so a running BIST stops, the block resumes traffic as in step 5, and
-                       BIST_STATUS reads not done.
+                       IDCODE selected and TEST_SETUP at its reset value. The BIST request
+                       drops, so a running BIST stops, the block resumes traffic as in step 5,
+                       and BIST_STATUS reads not done. Test-Logic-Reset reached with ``tms``
+                       does the same at the next rising edge of ``tck``.
 ===========  ========  =========================================================================
 
 ``trst_n`` must be low at power-up, or the TAP must be reset by five ``tck`` cycles with ``tms``

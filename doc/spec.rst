@@ -39,7 +39,8 @@ BLOCK_LIMIT register when its first token is taken at ``s_axis`` (4,096 after re
 
 - after the token that brings it to its limit,
 - on a token with ``s_axis_tlast`` set, which ends the stream, or
-- when a BIST run is requested while the block holds at least one token (see *Ports, registers and test*).
+- when a BIST run is requested while the block holds at least one token, once those tokens have been
+  counted and if the request is still high then (see *Ports, registers and test*).
 
 A block therefore holds 1 to 4,096 tokens, and at most its limit. The limit is kept with the block
 from the port on, so a write of BLOCK_LIMIT never changes a block whose first token has already been
@@ -185,12 +186,14 @@ port. It falls only while the output is stalled, while coded tokens average more
 (two tokens a cycle fill the 64-bit output), or under the short-block bound below.
 
 **Header latency.** The header of a block leaves within 2,048 cycles, counted from the later of two
-cycles: the one in which the block's last token is taken, and the one in which the previous block's
-last code bit leaves on ``m_axis``. The previous block is the one before it on the output, in the
-same stream or not. A bit leaves in the cycle in which the beat that holds it is taken
-(``m_axis_tvalid`` and ``m_axis_tready``). The header's last bit is the last bit of its run-length
-coded lengths. For blocks of 4,096 tokens at full rate the count starts at the block's last token. After the
-header, the block's tokens are coded at two per cycle.
+cycles: the one in which the block's last token is taken (for a block closed by a BIST request, the one
+in which the request closes it), and the one in which the previous block's last code bit leaves on
+``m_axis``. The previous block is the one before it on the output, in the same stream or not. A bit
+leaves in the cycle in which the beat that holds it is taken (``m_axis_tvalid`` and ``m_axis_tready``).
+The header's last bit is the last bit of its run-length coded lengths. Where the beat that holds it can
+be completed only by a later block's bits, the header leaves with that beat. For blocks of 4,096 tokens
+at full rate the count starts at the block's last token. After the header, the block's tokens are coded
+at two per cycle.
 
 **Short blocks.** One header builder serves every block, and a block's histogram is released only
 when the builder starts on it. Blocks shorter than the header time (about 1,800 cycles) therefore
