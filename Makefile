@@ -206,11 +206,20 @@ ci-early: $(FLOW)/5_place/dhe.odb
 export SCAN_CHAINS SCAN_BAND SCAN_ENABLE_FANOUT
 
 ifeq ($(LAYOUT_GIVEN),)
-$(FLOW)/6_stitch/inputs: $(FLOW)/5_place/dhe.odb FORCE
+# Spare cell clusters, which the stitching then takes into the chains
+export SPARE_SHARE SPARE_CLEARANCE
+
+$(FLOW)/5_spares/inputs: $(FLOW)/5_place/dhe.odb FORCE
+	$(call stamp,$< flow/spares.tcl $(FLOW_COMMON),$(FLOW_SETTINGS) SPARE_SHARE SPARE_CLEARANCE MACRO_HALO)
+
+$(FLOW)/5_spares/dhe.odb: $(FLOW)/5_spares/inputs
+	$(call layout,flow/spares.tcl,INPUT_DB=$(FLOW)/5_place/dhe.odb)
+
+$(FLOW)/6_stitch/inputs: $(FLOW)/5_spares/dhe.odb FORCE
 	$(call stamp,$< flow/scan_stitch.tcl $(SDC) $(FLOW_COMMON),$(FLOW_SETTINGS) SCAN_CHAINS SCAN_BAND SCAN_ENABLE_FANOUT)
 
 $(FLOW)/6_stitch/dhe.odb: $(FLOW)/6_stitch/inputs
-	$(call layout,flow/scan_stitch.tcl,INPUT_DB=$(FLOW)/5_place/dhe.odb SDC_FILE=constraints/func.sdc)
+	$(call layout,flow/scan_stitch.tcl,INPUT_DB=$(FLOW)/5_spares/dhe.odb SDC_FILE=constraints/func.sdc)
 
 endif
 

@@ -440,13 +440,13 @@ Test
 
 **Scan.** Every flop but the TAP state is a scan flop (SDFH, QN only, so chains invert) in 24 chains,
 stitched in placement order after the first global placement, the longest within 2% of the
-shortest. The ECO of revision 2 keeps that rule: its new flops and its spare flops are scan flops on
-the clk tree, each stitched into one of the chains nearest to it that still has room, so that the
-balance holds. The spare cells (spare flops with their data input tied low, and small gates with
-tied inputs) are the one exception to the rule that every cell serves the function. A block that is
-opened below M1 for the last time needs them for later metal-only fixes, so the ECO places them in
-clusters over the standard-cell area. Their count, kinds and spacing are in the integration notes. A ``DLLx1`` lockup latch goes wherever a chain passes from one clock to another, and no
-chain ends on a synchronizer's first stage. In ``test_mode`` the SRAM wrappers bypass the arrays so
+shortest. The spare cells (spare flops with their data input tied low, and small gates with tied
+inputs) are the one exception to the rule that every cell serves the function. A block that is opened
+below M1 for the last time needs them for later metal-only fixes, so the flow places them in clusters
+over the standard-cell area after the first global placement, and the spare flops are stitched like
+every other flop. Their count, kinds and spacing are in the integration notes. A ``DLLx1`` lockup
+latch goes wherever a chain passes from one clock to another, and no chain ends on a synchronizer's
+first stage. In ``test_mode`` the SRAM wrappers bypass the arrays so
 that no unknown value reaches a scan flop, and the clock gates' test enable follows ``scan_en``.
 
 Shift uses the common tester clock on all three clock pins. A capture pattern pulses exactly one of
@@ -465,10 +465,8 @@ on a shared ``tck``, ``tms`` and ``trst_n``.
 Revisions
 =========
 
-Revision 1 is the design frozen at RTL freeze and signed off as release 1.1. Its RTL is ``rtl/``,
-and its constraints and layout scripts stay as they are, so that the build still makes its layout
-exactly. Revision 2 is a later change, made before tape-out as an ECO on revision 1's routed
-layout, and it is the released design from release 1.2 on:
+Revision 1 is the design frozen at RTL freeze and signed off as release 1.1. Revision 2 is the
+released design from release 1.2 on. It adds:
 
 - the BLOCK_LIMIT register (index 0x0A), which sets the token limit of each block,
 - the ID register and the TAP's IDCODE at version 2, so that software and the boundary-scan chain
@@ -483,15 +481,7 @@ revision 1 does, and the token rate and workload figures of *Performance* are st
 A lower limit trades token rate, within the short-block bound, and compression for an earlier start
 of each block's output. That trade is the purpose of the register.
 
-The hand-off views of release 1.2 on (GDS, abstract, timing models, netlists, scan and TAP
-descriptions, BIST procedures) are built from the ECO layout and the patched sources, so that the
-BSDL and the procedures carry IDCODE version 2 and the new scan chains.
-
-An ECO leaves revision 1's files alone. The RTL and test changes are patches in ``eco/``, which the
-build applies to copies of ``rtl/``, ``tb/``, ``model/`` and ``tests/cases/``. A script on the
-final database of revision 1 brings in the logic that the patched RTL changes, places it into free
-sites beside the logic that it joins without moving the cells already placed, stitches the new
-flops into the scan chains, joins them to the clock tree and routes the change incrementally. The
-ECO has its own sign-off configuration, with the same limits, which also compares the ECO layout
-with revision 1's. Each change to the architecture is reviewed as the plan was, before its RTL is
-written (*Design review*).
+Release 1.2 made revision 2 as an ECO on revision 1's routed layout, with the RTL and test changes
+as patches in ``eco/``. From release 1.3 on, revision 2's RTL is ``rtl/`` and the flow lays it out
+from synthesis on the same outline, pins, power grid and floorplan. Each change to the architecture
+is reviewed as the plan was, before its RTL is written (*Design review*).

@@ -50,6 +50,12 @@ PLACE_DENSITY = 0.62
 MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M7
 
+# Spare cells
+# Clusters of eleven spare cells make 1% of the placed logic cells, their centres 3 um clear of the
+# SRAMs' halos, the keep-out and the core edge.
+SPARE_SHARE = 0.01
+SPARE_CLEARANCE = 3
+
 # Scan chains
 SCAN_CHAINS = 24
 SCAN_BAND = 2.7
