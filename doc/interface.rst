@@ -222,8 +222,9 @@ rst_n        clk       Encoder, registers and BIST sequencer return to idle. Tok
                        start or until the TAP drops the request, while the token port opens
                        after the clear.
 cfg_rst_n    cfg_clk   The front end drops its request and ``cfg_ack``. The clk side finishes an
-                       access that it had started and returns to idle when it sees the request low.
-                       A request that was not yet acknowledged is lost and must be repeated. A write
+                       access that it had started and returns to idle when it sees the request low,
+                       and a new request waits, unacknowledged, until it has (with ``clk`` stopped,
+                       until ``clk`` runs). A request that was not yet acknowledged is lost and must be repeated. A write
                        that the clk side had started takes effect, so a BLOCK_LIMIT write cut off by
                        ``cfg_rst_n`` leaves the old or the new value. Which one is settled within
                        three ``cfg_clk`` cycles of ``cfg_rst_n`` rising, and every block whose first

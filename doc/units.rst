@@ -10,6 +10,9 @@ Conventions
 ===========
 
 - Every unit on clk takes ``clk`` and ``rst``, an active-high synchronous reset from ``u_reset_sync``.
+  On the datapath units ``rst`` also carries the encoder reset of a BIST run, so the ingest, block
+  control and the packer take ``event_rst`` too, which is ``rst`` alone and clears only the flops of
+  the register events below. An event in the cycle of an encoder reset is then still counted.
   The register front end takes ``cfg_clk`` and ``cfg_rst`` in the same way. Only the TAP uses an
   asynchronous reset (``trst_n``).
 - A *pulse* is high for exactly one cycle. A *valid/ready* pair transfers in a cycle in which both
@@ -189,14 +192,16 @@ tables_ready        out    1       pulse: this block's tables are complete
 header_valid        out    1       header bits for the packer
 header_bits         out    64      least significant bit first
 header_count        out    7       number of valid bits, 1 to 64
-header_ready        in     1
+header_ready        in     1       the header's last chunk waits, in addition, until this block's
+                                   tables are complete
 header_done         out    1       pulse: the header's last chunk was taken
 ==================  =====  ======  =======================================================================
 
 A table field holds ``{2'b00, length[3:0], code[14:0]}``, the code already bit-reversed (its first
 bit in bit 0). A length of 0 marks an unused symbol. ``header_ready`` is given by block control only
 once the previous block's end-of-block code has entered the packer, so the header builder may have
-its header ready long before it is taken.
+its header ready long before it is taken. Its last chunk is offered only once ``tables_ready`` has
+come for the block, so that the block's tokens follow the header without a pause.
 
 Sorter
 ======
@@ -241,7 +246,7 @@ BIST, registers and the datapath
 Signal               From          Meaning
 ===================  ============  ===================================================================
 bist_hold            u_bist        close the current block (no BFINAL) and hold s_axis_tready low
-encoder_idle         datapath      no token held, no block in flight, no full beat in the packer
+encoder_idle         datapath      no token held, no block in flight, no beat to send in the packer
 encoder_reset        u_bist        pulse: reset the whole encoder datapath, packer included, as rst_n
 clear_start          u_bist        pulse: clear both histograms after a run
 macro_hold           u_bist        to every wrapper; also held for 16 cycles after reset

@@ -58,7 +58,7 @@ module dhe
   );
 
   // The encoder reset of a BIST run clears the datapath as rst does, but not the registers, the BIST
-  // sequencer or the TAP.
+  // sequencer or the TAP. The datapath's flops of the register events take rst alone.
   assign datapath_rst = rst | encoder_reset;
 
   // BIST controls
@@ -117,6 +117,7 @@ module dhe
   dhe_ingest u_ingest (
     .clk               (clk),
     .rst               (datapath_rst),
+    .event_rst         (rst),
     .s_axis_tdata      (s_axis_tdata),
     .s_axis_tvalid     (s_axis_tvalid),
     .s_axis_tlast      (s_axis_tlast),
@@ -456,6 +457,7 @@ module dhe
   dhe_block_ctrl u_block_ctrl (
     .clk                 (clk),
     .rst                 (datapath_rst),
+    .event_rst           (rst),
     .block_valid         (block_valid),
     .block_tokens        (block_tokens),
     .block_final         (block_final),
@@ -596,6 +598,7 @@ module dhe
   dhe_packer u_packer (
     .clk           (clk),
     .rst           (datapath_rst),
+    .event_rst     (rst),
     .pack_valid    (pack_valid),
     .pack_bits0    (pack_bits0),
     .pack_length0  (pack_length0),
@@ -669,6 +672,7 @@ module dhe
   logic [7:0]  access_address;
   logic [31:0] access_write_data;
   logic        access_acknowledge;
+  logic        access_busy;
   logic [31:0] access_read_data;
 
   dhe_cfg_port u_cfg_port (
@@ -685,6 +689,7 @@ module dhe
     .access_address     (access_address),
     .access_write_data  (access_write_data),
     .access_acknowledge (access_acknowledge),
+    .access_busy        (access_busy),
     .access_read_data   (access_read_data)
   );
 
@@ -696,6 +701,7 @@ module dhe
     .access_address      (access_address),
     .access_write_data   (access_write_data),
     .access_acknowledge  (access_acknowledge),
+    .access_busy         (access_busy),
     .access_read_data    (access_read_data),
     .token_taken         (token_taken),
     .block_sent          (block_sent),

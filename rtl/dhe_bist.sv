@@ -203,9 +203,11 @@ module dhe_bist
   end
 
   // Macro hold and select
+  // A reset that finds the hold down loads one cycle more, so that the select can still change
+  // inside the hold after a reset of a single cycle.
   always_ff @(posedge clk) begin
     if (rst) begin
-      hold_count <= 5'(MACRO_HOLD_CYCLES);
+      hold_count <= macro_hold ? 5'(MACRO_HOLD_CYCLES) : HOLD_LOAD;
       macro_hold <= 1'b1;
     end else if (state_next != state && (state_next == STATE_ENTER || state_next == STATE_LEAVE)) begin
       hold_count <= HOLD_LOAD;
@@ -217,7 +219,7 @@ module dhe_bist
   end
 
   // On rst the select changes only once the hold is up, so that no access issued before the reset
-  // meets the new select. rst lasts at least two cycles.
+  // meets the new select.
   always_ff @(posedge clk) begin
     if (rst) begin
       if (macro_hold) begin

@@ -9,6 +9,7 @@ module dhe_block_ctrl
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         event_rst,
 
   // Descriptors from the ingest
   input  logic         block_valid,
@@ -324,11 +325,20 @@ module dhe_block_ctrl
   // Status
   always_ff @(posedge clk) begin
     if (rst) begin
-      block_sent <= 1'b0;
       encoder_idle <= 1'b0;
     end else begin
-      block_sent <= send_advance;
       encoder_idle <= !ingest_busy && queue_count == 3'd0 && !packer_busy;
+    end
+  end
+
+  // Block count
+  // This flop sees rst alone, so that an end-of-block code that enters the packer in the cycle of a
+  // BIST encoder reset still counts.
+  always_ff @(posedge clk) begin
+    if (event_rst) begin
+      block_sent <= 1'b0;
+    end else begin
+      block_sent <= send_advance;
     end
   end
 

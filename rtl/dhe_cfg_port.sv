@@ -21,6 +21,7 @@ module dhe_cfg_port (
   output logic [7:0]  access_address,
   output logic [31:0] access_write_data,
   input  logic        access_acknowledge,
+  input  logic        access_busy,
   input  logic [31:0] access_read_data
 );
 
@@ -33,14 +34,24 @@ module dhe_cfg_port (
     .rst        (cfg_rst)
   );
 
-  // Acknowledge crossing
+  // Acknowledge and busy crossings
+  // Neither is reset by cfg_rst, so that an access that the clk side still holds is seen after the
+  // reset.
   logic acknowledge;
+  logic busy;
 
   dhe_sync #(.WIDTH(1)) u_acknowledge_sync (
     .clk      (cfg_clk),
-    .rst      (cfg_rst),
+    .rst      (1'b0),
     .data_in  (access_acknowledge),
     .data_out (acknowledge)
+  );
+
+  dhe_sync #(.WIDTH(1)) u_busy_sync (
+    .clk      (cfg_clk),
+    .rst      (1'b0),
+    .data_in  (access_busy),
+    .data_out (busy)
   );
 
   // Handshake
@@ -53,8 +64,8 @@ module dhe_cfg_port (
 
   port_state_t state;
 
-  // A request starts only once the acknowledge of an earlier one, cut short by cfg_rst_n, has
-  // fallen, to avoid taking that acknowledge for the new request.
+  // A request starts only once the clk side has finished an earlier one, cut short by cfg_rst_n,
+  // to avoid taking that access's acknowledge for the new request.
   always_ff @(posedge cfg_clk) begin
     if (cfg_rst) begin
       state <= PORT_IDLE;
@@ -64,7 +75,7 @@ module dhe_cfg_port (
     end else begin
       case (state)
         PORT_IDLE: begin
-          if (cfg_req && !acknowledge) begin
+          if (cfg_req && !acknowledge && !busy) begin
             state <= PORT_REQUEST;
             access_request <= 1'b1;
           end

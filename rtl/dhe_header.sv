@@ -606,7 +606,8 @@ module dhe_header
     .header_bits         (header_bits),
     .header_count        (header_count),
     .header_ready        (header_ready),
-    .header_done         (header_done)
+    .header_done         (header_done),
+    .tables_done         (tables_sent)
   );
 
 endmodule

@@ -2,7 +2,8 @@
 // Each event of the sending pass becomes its code-length codes and extra bits, the two events of a
 // cycle are joined into one chunk, and chunks wait in a four-entry queue for header_ready. The fixed
 // fields enter the same queue as whole chunks ahead of the events. The run-length coder may advance
-// only while every chunk that it can still cause has a free entry.
+// only while every chunk that it can still cause has a free entry. The last chunk also waits until the
+// block's code tables are written.
 module dhe_header_bits
   import dhe_pkg::CODE_LENGTH_SYMBOLS;
 (
@@ -28,7 +29,8 @@ module dhe_header_bits
   output logic [63:0]                         header_bits,
   output logic [6:0]                          header_count,
   input  logic                                header_ready,
-  output logic                                header_done
+  output logic                                header_done,
+  input  logic                                tables_done
 );
 
   localparam logic [1:0] REPEAT = 2'd0;
@@ -159,7 +161,9 @@ module dhe_header_bits
     end
   end
 
-  assign header_valid = fill != '0;
+  // The tables are single-buffered and may still hold the previous block's codes, so we hold the
+  // header's end until they are written and the lanes can follow it at once.
+  assign header_valid = fill != '0 && (tables_done || !queue_last[read_pointer]);
   assign header_bits = queue_bits[read_pointer];
   assign header_count = queue_count[read_pointer];
   assign header_done = pop && queue_last[read_pointer];

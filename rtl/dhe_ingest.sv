@@ -10,6 +10,7 @@ module dhe_ingest
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         event_rst,
 
   // Token stream
   input  logic [31:0]  s_axis_tdata,
@@ -70,7 +71,15 @@ module dhe_ingest
     pin_last <= s_axis_tlast;
   end
 
-  assign token_taken = pin_valid;
+  // Token count
+  // This flop sees rst alone, so that a token taken in the cycle of a BIST encoder reset still counts.
+  always_ff @(posedge clk) begin
+    if (event_rst) begin
+      token_taken <= 1'b0;
+    end else begin
+      token_taken <= s_axis_tvalid && s_axis_tready;
+    end
+  end
 
   // Length symbol
   logic       is_match;

@@ -9,6 +9,7 @@ module dhe_packer
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         event_rst,
 
   // Input entries
   input  logic         pack_valid,
@@ -243,8 +244,6 @@ module dhe_packer
       end
       out_count <= 2'd0;
       m_axis_tvalid <= 1'b0;
-      beat_bytes <= 4'd0;
-      output_stall <= 1'b0;
     end else begin
       out_write <= out_write ^ emit;
       out_read <= out_read ^ taken;
@@ -253,6 +252,16 @@ module dhe_packer
       end
       out_count <= out_count_next;
       m_axis_tvalid <= out_count_next != 2'd0;
+    end
+  end
+
+  // Beat and stall counts
+  // These flops see rst alone, so that the cycle of a BIST encoder reset still counts.
+  always_ff @(posedge clk) begin
+    if (event_rst) begin
+      beat_bytes <= 4'd0;
+      output_stall <= 1'b0;
+    end else begin
       beat_bytes <= taken ? out_size[out_read] : 4'd0;
       output_stall <= m_axis_tvalid && !m_axis_tready;
     end

@@ -13,6 +13,7 @@ module dhe_regs (
   input  logic [7:0]  access_address,
   input  logic [31:0] access_write_data,
   output logic        access_acknowledge,
+  output logic        access_busy,
   output logic [31:0] access_read_data,
 
   // Datapath events and status
@@ -105,6 +106,19 @@ module dhe_regs (
           state <= ACCESS_IDLE;
         end
       endcase
+    end
+  end
+
+  // Busy from the start of an access until the clk side is idle again. After cfg_rst_n the front end
+  // waits for it to fall, because an access that the clk side has started but not yet acknowledged
+  // would otherwise be acknowledged for the next request.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      access_busy <= 1'b0;
+    end else if (start) begin
+      access_busy <= 1'b1;
+    end else if (state == ACCESS_ACKNOWLEDGE && !request) begin
+      access_busy <= 1'b0;
     end
   end
 
@@ -208,10 +222,10 @@ module dhe_regs (
     endcase
   end
 
+  // No reset, because the front end may still take the data from its acknowledge synchronizer after
+  // rst has cleared the acknowledge. Only an acknowledged perform makes it readable.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      access_read_data <= '0;
-    end else if (perform) begin
+    if (perform) begin
       access_read_data <= write ? 32'd0 : read_value;
     end
   end

@@ -81,8 +81,8 @@ reason = "IEEE 1149.1 asks for a TAP reset that acts without tck, so trst_n clea
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_port.access_request", "u_regs.access_acknowledge"]
-reason = "four-phase handshake of the register port, one request and one acknowledge bit"
+from = ["u_cfg_port.access_request", "u_regs.access_acknowledge", "u_regs.access_busy"]
+reason = "four-phase handshake of the register port, one request and one acknowledge bit, and the clk side's busy level, on which the front end waits after cfg_rst_n"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -109,7 +109,7 @@ reason = "register access held by cfg_clk while the request is high, taken on cl
 scheme = "qualified"
 from = ["u_regs.access_read_data"]
 to = ["u_cfg_port.cfg_rdata"]
-reason = "read data held by clk while the acknowledge is high, taken on cfg_clk after the synchronized acknowledge"
+reason = "read data written by clk in the cycle before it raises the acknowledge and held, with no reset, until its next access, which starts only after the request has dropped; taken on cfg_clk after the synchronized acknowledge"
 
 [[crossing]]
 scheme = "qualified"
