@@ -609,6 +609,33 @@ def after_reset(rng):
     return builder.tokens
 
 
+# Late code tables
+
+LATE_FIRST = (5596, 6696)
+LATE_SECOND = (800, 2600)
+LATE_VALUES = (16, 28)
+
+
+def late_tables(rng):
+    """A stream of uniform literals, a full block and a stream-ending one, and at once a stream of
+    literals over some twenty neighbouring values, most of them on a few. The second stream's
+    block has a short header, built while the first stream's last block is still coded, and its
+    code tables can only be written after that block's end-of-block code."""
+    builder = StreamBuilder()
+    for _ in range(rng.randint(*LATE_FIRST)):
+        builder.literal(rng.randrange(256))
+    builder.end()
+    count = rng.randint(*LATE_VALUES)
+    values = list(range(rng.randrange(257 - count), 256))[:count]
+    rng.shuffle(values)
+    ratio = rng.uniform(0.6, 0.9)
+    weights = [ratio ** rank for rank in range(count)]
+    for _ in range(rng.randint(*LATE_SECOND)):
+        builder.literal(rng.choices(values, weights)[0])
+    builder.end()
+    return builder.tokens
+
+
 # Block limits
 
 LIMIT_EDGES = (1, 2, 7, 8, 9, 2047, 2048, 4095, 4096)
@@ -728,8 +755,10 @@ def check_workload_512(tokens, result):
 
 
 # Named seeds of cases whose timing matters. Of these draws of ring_words, the fifth is the first whose
-# held-back read falls on the second word of the lanes' buffer.
-CASE_SEEDS = {"ring_words": "dhe-ring_words-5"}
+# held-back read falls on the second word of the lanes' buffer. Of those of late_tables, the 76th is
+# the first whose second stream's header ends on the last bit of a beat, so that the beat is sent
+# without waiting for the block's first tokens.
+CASE_SEEDS = {"ring_words": "dhe-ring_words-5", "late_tables": "dhe-late_tables-76"}
 
 CASES = {
     "workload": workload,
@@ -751,6 +780,7 @@ CASES = {
     "limit_one": limit_stay(1, (10, 1, 1, 1, 1, 5)),
     "limit_nine": limit_stay(9, (40, 3, 60, 9, 18, 27, 1, 50, 35)),
     "workload_512": workload_512,
+    "late_tables": late_tables,
 }
 
 

@@ -27,6 +27,21 @@ module dhe_tb;
   // cfg_clk cycles that a request waits for a stopped clk
   localparam int HELD_REQUEST_CYCLES = 4;
 
+  // cfg_clk cycles that clk stays stopped behind a request made at once after cfg_rst_n
+  localparam int CFG_RESTART_CYCLES = 30;
+
+  // cfg_clk cycles that a register access may wait for a reset's histogram clear
+  localparam int CLEAR_ACK_CYCLES = 60;
+
+  // Tokens taken at full rate before an encoder reset is requested in traffic. Block 0 is then
+  // coded, or its header fills the stalled output, and block 1 still takes tokens.
+  localparam int RESET_TOKENS = 6200;
+  localparam int RESET_ATTEMPTS = 12;
+
+  // s_axis_tready rises this long after a reset: the synchronizer, the SRAM hold, the histogram
+  // clear and the registered flags
+  localparam int READY_CYCLES = CLEAR_CYCLES + 16;
+
   // The header's last bits can wait in the packer for the block's code tables and for a full beat,
   // so the latency at the ports may exceed the header time counted inside by up to this much.
   localparam int HEADER_WAIT = 256;
@@ -872,6 +887,7 @@ module dhe_tb;
     int worst;
     u_streams.check_headers();
     u_streams.check_short_block_bound();
+    u_streams.check_token_pace();
     worst = -1;
     for (int block = 0; block < u_streams.block_count; block++) begin
       if (u_streams.header_beat_own(block) && u_streams.header_latency(block) > worst) begin
@@ -1035,6 +1051,42 @@ module dhe_tb;
 
     run_limit_register();
     run_limit_writes();
+    read_through_rst_n();
+  endtask
+
+  // A read of ID meets rst_n at every clk cycle of its handshake. The read is performed before the
+  // reset or after the clear, and must return ID either way.
+  task automatic read_through_rst_n();
+    logic [31:0] value;
+    bit done;
+    for (int fall = 0; fall < 40; fall++) begin
+      fork
+        u_cfg.access(1'b0, REG_ID, '0, CLEAR_ACK_CYCLES, value, done);
+        begin
+          @(posedge cfg_req);
+          repeat (fall) @(negedge clk);
+          @(negedge clk);
+          rst_n = 1'b0;
+          for (int low = 1; low < 2 + fall % 20; low++) begin
+            @(negedge clk);
+            u_streams.in_reset = low >= 4;
+          end
+          @(negedge clk);
+          rst_n = 1'b1;
+          u_streams.in_reset = 1'b0;
+          mark_release();
+        end
+      join
+      if (value !== ID_VALUE) begin
+        error($sformatf("ID reads %h with rst_n falling %0d clk cycles after cfg_req, for %0d cycles",
+                        value, fall, 2 + fall % 20));
+      end
+
+      // A short reset can end before s_axis_tready has fallen
+      repeat (4) @(negedge clk);
+      wait_ready();
+    end
+    limit_now = LIMIT_RESET;
   endtask
 
   // BLOCK_LIMIT as a register, with every bit of 12:0 set and cleared, the writes it must ignore
@@ -1279,6 +1331,157 @@ module dhe_tb;
     check_counters("after cfg_rst_n with clk stopped", 4 * u_streams.block_count);
 
     run_limit_resets();
+
+    // A new access at once after cfg_rst_n, while the stopped clk side still holds the acknowledge
+    // of the access that the reset cut short
+    for (int low = 2; low <= 4; low++) begin
+      cfg_reset_clk_stopped(1'b1, 1'b1, low);
+      cfg_reset_clk_stopped(1'b1, 1'b0, low);
+      cfg_reset_clk_stopped(1'b0, 1'b0, low);
+    end
+
+    // cfg_rst_n before cfg_ack with clk stopped in each cycle of the access
+    cfg_reset_stop_sweep(1'b1);
+    cfg_reset_stop_sweep(1'b0);
+  endtask
+
+  // SCRATCH holds one value, and a write of another or a read of it is cut by cfg_rst_n after its
+  // cfg_ack, with clk stopped from that acknowledge on. cfg_rst_n lasts low cfg_clk cycles, and a
+  // write of SCRATCH or a read of ID follows in the first cycle after. It may not be acknowledged
+  // until clk runs again, and must then take effect or return ID.
+  task automatic cfg_reset_clk_stopped(input bit cut_write, input bit new_write, input int low);
+    logic [31:0] value;
+    bit done;
+    string what;
+    what = $sformatf("%s after a SCRATCH %s cut by %0d cycles of cfg_rst_n with clk stopped",
+                     new_write ? string'("SCRATCH write") : string'("ID read"),
+                     cut_write ? string'("write") : string'("read"), low);
+    u_cfg.write(REG_SCRATCH, 32'h5eed_0a00 + low);
+
+    // Cut access
+    fork
+      u_cfg.access(cut_write, REG_SCRATCH, 32'h5eed_0b00 + low, 12, value, done);
+      begin
+        @(posedge cfg_ack);
+        clk_enable = 1'b0;
+        @(negedge cfg_clk);
+        #(1.0);
+        cfg_rst_n = 1'b0;
+        u_cfg.abort = 1'b1;
+      end
+    join
+    repeat (low - 1) @(negedge cfg_clk);
+    @(posedge cfg_clk);
+    #(1.0);
+    cfg_rst_n = 1'b1;
+    u_cfg.abort = 1'b0;
+
+    // New access. An early cfg_ack restarts clk at once, so that the handshake can end.
+    fork
+      u_cfg.access(new_write, new_write ? REG_SCRATCH : REG_ID, 32'h5eed_0c00 + low, CFG_RESTART_CYCLES + 14,
+                   value, done);
+      begin
+        for (int count = 0; count < CFG_RESTART_CYCLES && cfg_ack !== 1'b1; count++) begin
+          @(negedge cfg_clk);
+        end
+        if (cfg_ack === 1'b1) begin
+          error($sformatf("%s: cfg_ack rose while clk was stopped", what));
+        end
+        clk_enable = 1'b1;
+      end
+    join
+    if (new_write) begin
+      expect_register(REG_SCRATCH, 32'h5eed_0c00 + low, what);
+    end else if (value !== ID_VALUE) begin
+      error($sformatf("%s: ID reads %h", what, value));
+    end
+  endtask
+
+  // A SCRATCH write has clk stopped 0, 1, 2 and more clk cycles after its cfg_req rises, which
+  // leaves the clk side in each state of the access, until the first stop that comes after cfg_ack.
+  // cfg_rst_n then cuts the write, and a SCRATCH write or an ID read follows in the first cycle after
+  // the release. Until clk runs again 30 cfg_clk cycles later, the clk side can't have performed
+  // that access, so it may not be acknowledged. The cut write may have been performed, and it must
+  // have been where its own cfg_ack rose before the front end's reset acted.
+  task automatic cfg_reset_stop_sweep(input bit new_write);
+    logic [31:0] value;
+    logic [31:0] old_value;
+    logic [31:0] cut_value;
+    logic [31:0] new_value;
+    bit done;
+    bit cut_acknowledged;
+    realtime cut_request;
+    realtime release_time;
+    int low;
+    string what;
+    old_value = 32'h5eed_1000;
+    u_cfg.write(REG_SCRATCH, old_value);
+    for (int stop = 0; ; stop++) begin
+      low = 2 + stop % 3;
+      cut_value = 32'h5eed_2000 + stop;
+      new_value = 32'h5eed_3000 + stop;
+      what = $sformatf("%s after %0d cycles of cfg_rst_n cut a SCRATCH write with clk stopped %0d cycles after cfg_req",
+                       new_write ? string'("SCRATCH write") : string'("ID read"), low, stop);
+
+      // Cut write, or a whole one where cfg_ack comes before the stop
+      cut_acknowledged = 1'b0;
+      fork
+        u_cfg.access(1'b1, REG_SCRATCH, cut_value, 12, value, done);
+        begin
+          @(posedge cfg_req);
+          cut_request = $realtime;
+          repeat (stop) @(negedge clk);
+          cut_acknowledged = acknowledge_rise > cut_request;
+          if (!cut_acknowledged) begin
+            clk_enable = 1'b0;
+            @(negedge cfg_clk);
+            #(1.0);
+            cfg_rst_n = 1'b0;
+            u_cfg.abort = 1'b1;
+          end
+        end
+      join
+      if (cut_acknowledged) begin
+        $display("cfg_rst_n with clk stopped before cfg_ack: %0d stops, then %s", stop,
+                 new_write ? string'("a SCRATCH write") : string'("an ID read"));
+        break;
+      end
+
+      repeat (low - 1) @(negedge cfg_clk);
+      @(posedge cfg_clk);
+      #(1.0);
+      cut_acknowledged = acknowledge_rise > cut_request;
+      cfg_rst_n = 1'b1;
+      u_cfg.abort = 1'b0;
+      release_time = $realtime;
+
+      // New access. An early cfg_ack restarts clk at once, so that the handshake can end.
+      fork
+        u_cfg.access(new_write, new_write ? REG_SCRATCH : REG_ID, new_value, CFG_RESTART_CYCLES + 14, value, done);
+        begin
+          for (int count = 0; count < CFG_RESTART_CYCLES && cfg_ack !== 1'b1; count++) begin
+            @(negedge cfg_clk);
+          end
+          if (acknowledge_rise > release_time) begin
+            error($sformatf("%s: cfg_ack rose while clk was stopped", what));
+          end
+          clk_enable = 1'b1;
+        end
+      join
+
+      // Read back, which gives the old value for the next cut write
+      if (!new_write && value !== ID_VALUE) begin
+        error($sformatf("%s: ID reads %h", what, value));
+      end
+      u_cfg.read(REG_SCRATCH, value);
+      if (new_write && value !== new_value) begin
+        error($sformatf("%s: SCRATCH reads %h, expected %h", what, value, new_value));
+      end else if (!new_write && value !== cut_value && (cut_acknowledged || value !== old_value)) begin
+        error($sformatf("%s: SCRATCH reads %h, expected %s%h", what, value,
+                        cut_acknowledged ? string'("") : $sformatf("%h or ", old_value), cut_value));
+      end
+      old_value = value;
+    end
   endtask
 
   // Each reset alone in traffic with BLOCK_LIMIT set. rst_n returns it to 4,096 while cfg_rst_n and
@@ -1492,6 +1695,91 @@ module dhe_tb;
     bist_restart("BIST_RUN raised again in an aborted run");
 
     run_bist_limits();
+
+    // The counters through encoder resets that meet traffic, then one cycle of internal reset
+    // during March C-
+    limit_write(LIMIT_RESET);
+    write_test_setup(16'h07ff, TEST_SETUP_RESET, "encoder reset in traffic");
+    encoder_reset_in_traffic(0, 1, "encoder reset with the output stalled");
+    encoder_reset_in_traffic(100, RESET_ATTEMPTS, "encoder reset with beats taken");
+    write_test_setup(TEST_SETUP_RESET, 16'h07ff, "encoder reset in traffic");
+    bist_single_cycle_reset("one cycle of reset during March C-");
+  endtask
+
+  // A BIST run with TEST_SETUP bit 10 requested at full rate, with m_axis_tready held low or high.
+  // The counters must hold every token, byte and stall cycle seen at the ports. Tokens are taken
+  // until the encoder reset acts, so with ready high the run is repeated, one cycle later each
+  // time, until a beat is taken in the cycle of the last token too.
+  task automatic encoder_reset_in_traffic(input int ready, input int attempts, input string what);
+    int tokens;
+    int runs;
+    bit met;
+    met = 1'b0;
+    runs = 0;
+    for (int attempt = 0; attempt < attempts && !met; attempt++) begin
+      runs++;
+      wait_ready();
+      clear_counters();
+      select_instruction(IR_BIST_RUN);
+      repeat (attempt) @(negedge clk);
+      u_streams.hold_check = 1'b0;
+      tokens = u_streams.tokens_taken;
+      u_streams.start_filler(ready);
+      for (int count = 0; u_streams.tokens_taken < tokens + RESET_TOKENS; count++) begin
+        @(negedge clk);
+        if (count > 2 * RESET_TOKENS) begin
+          fatal($sformatf("%s: %0d of %0d tokens taken", what, u_streams.tokens_taken - tokens, RESET_TOKENS));
+        end
+      end
+      set_bist_request(1'b1);
+      wait_bist_state(2, what);
+      u_streams.stop_source();
+      complete_bist(10'h3ff, -1, 0, what);
+      u_streams.hold_check = 1'b1;
+      met = u_streams.token_cycle == (ready == 0 ? u_streams.stall_cycle : u_streams.beat_taken_cycle);
+      expect_register(REG_TOKENS_IN, u_streams.tokens_taken, {what, ", TOKENS_IN"});
+      expect_register(REG_BYTES_OUT, u_streams.bytes_taken, {what, ", BYTES_OUT"});
+      expect_register(REG_STALL_CYCLES, u_streams.stall_cycles, {what, ", STALL_CYCLES"});
+    end
+    if (!met) begin
+      error($sformatf("%s: in %0d runs the last token was never taken in the cycle of a %s", what, runs,
+                      ready == 0 ? "stalled beat" : "beat taken"));
+    end
+    $display("%s: %0d runs", what, runs);
+  endtask
+
+  // A low pulse of rst_n over exactly one rising edge of clk gives one cycle of internal reset, as a
+  // two-cycle pulse can when both of its edges fall in the synchronizer's sampling window. During
+  // March C- it must stop the run like any rst_n, so that the token port and register port open
+  // after the histogram clear and a stream then encodes.
+  task automatic bist_single_cycle_reset(input string what);
+    logic [103:0] status;
+    logic [31:0] value;
+    set_bist_request(1'b1);
+    wait_bist_state(1, what);
+    port_held = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b1;
+    mark_release();
+    for (int count = 0; count < READY_CYCLES && !u_streams.ready_seen; count++) begin
+      @(negedge clk);
+    end
+    if (!u_streams.ready_seen) begin
+      error($sformatf("%s: s_axis_tready still low %0d cycles after the reset", what, READY_CYCLES));
+    end
+    u_cfg.read(REG_ID, value);
+    if (value !== ID_VALUE) begin
+      error($sformatf("%s: ID reads %h", what, value));
+    end
+    read_bist_status(status);
+    if (status !== '0) begin
+      error($sformatf("%s: BIST_STATUS %h after the reset", what, status));
+    end
+    set_bist_request(1'b0);
+    run_stream("after_reset", 0, 100);
+    bist_once(10'h3ff, -1, 0, {what, ", then a full run"});
   endtask
 
   // BIST at limits of 9 and 1 with closed blocks waiting for the header builder, and the encoder
@@ -1885,6 +2173,9 @@ module dhe_tb;
       "short_blocks": begin
         run_stream("short_blocks", 0, 100);
         run_short_limit();
+        limit_write(LIMIT_RESET);
+        clear_counters();
+        run_stream("late_tables", 0, 100);
       end
       "sparse": run_stream("sparse", 0, 100);
       "neighbours": run_stream("neighbours", 0, 100);

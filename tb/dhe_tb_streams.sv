@@ -23,6 +23,9 @@ module dhe_tb_streams (
   localparam int PROGRESS_CYCLES = 20000;
   localparam int HEADER_LIMIT = 2048;
 
+  // Cycles that the lanes' and packer's pipelines may add to a block's tokens after its header
+  localparam int PACE_SLACK = 16;
+
   typedef enum logic [1:0] {SOURCE_IDLE, SOURCE_CASE, SOURCE_FILLER} source_mode_t;
 
   // Case files, entry 0 holding the count
@@ -90,6 +93,11 @@ module dhe_tb_streams (
   int tokens_taken;
   int bytes_taken;
   int stall_cycles;
+
+  // Cycles of the latest token taken, beat taken and stalled beat
+  int token_cycle;
+  int beat_taken_cycle;
+  int stall_cycle;
 
   // Every token taken and beat sent while logging, for runs whose output is decoded
   bit logging;
@@ -159,6 +167,9 @@ module dhe_tb_streams (
     tokens_taken = 0;
     bytes_taken = 0;
     stall_cycles = 0;
+    token_cycle = -1;
+    beat_taken_cycle = -1;
+    stall_cycle = -1;
   end
 
   always @(posedge clk) begin
@@ -463,6 +474,7 @@ module dhe_tb_streams (
     if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1) begin
       offer_open = 1'b0;
       tokens_taken++;
+      token_cycle = cycle;
       last_progress = cycle;
       stream_open = !s_axis_tlast;
       streams_ended += s_axis_tlast;
@@ -491,6 +503,7 @@ module dhe_tb_streams (
     // Beat taken
     if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
       bytes_taken += $countones(m_axis_tkeep);
+      beat_taken_cycle = cycle;
       ended_beats += m_axis_tlast;
       last_progress = cycle;
       if (logging && capture_count >= BEAT_DEPTH) begin
@@ -519,6 +532,9 @@ module dhe_tb_streams (
     stalled_keep = m_axis_tkeep;
     stalled_last = m_axis_tlast;
     stall_cycles += stalled;
+    if (stalled) begin
+      stall_cycle = cycle;
+    end
 
     complete = case_complete();
 
@@ -609,6 +625,79 @@ module dhe_tb_streams (
           return;
         end
       end
+    end
+  endfunction
+
+  // Most bits that a token can take under any code: a 15-bit literal/length code, then for a
+  // match its length extra bits, a 15-bit distance code and the distance extra bits
+  function automatic int token_bits_bound(logic [31:0] data);
+    int length_extra;
+    int distance_extra;
+    if (!data[31]) begin
+      return 15;
+    end
+    length_extra = 0;
+    if (data[7:0] != 8'hff) begin
+      for (int bit_index = 3; bit_index < 8; bit_index++) begin
+        if (data[bit_index]) begin
+          length_extra = bit_index - 2;
+        end
+      end
+    end
+    distance_extra = 0;
+    for (int bit_index = 2; bit_index < 15; bit_index++) begin
+      if (data[8 + bit_index]) begin
+        distance_extra = bit_index - 1;
+      end
+    end
+    return 30 + length_extra + distance_extra;
+  endfunction
+
+  // After its header a block's tokens enter the packer two a cycle, and the packer sends 64 bits a
+  // cycle. From the beat that holds the header's end to the beat that holds the block's last code
+  // bits, each pair of codes (the end-of-block code paired like a token) therefore takes one cycle,
+  // or its worst-case bits over 64. A block that is not the last of its stream ends in a beat that
+  // also waits for the next header, so its second-last beat is taken instead.
+  function automatic void check_token_pace();
+    int first;
+    int codes;
+    int stop_beat;
+    int need;
+    int pair_bits;
+    int span;
+    int excess;
+    int worst;
+    bit measured;
+    measured = 1'b0;
+    worst = 0;
+    for (int block = 0; block < block_count; block++) begin
+      first = block_first_token(block);
+      codes = block_last_token(block) - first + 2;
+      stop_beat = block + 1 < block_count && block_follows(block + 1) ? block_end_beat(block) - 1 : block_end_beat(block);
+      if (stop_beat <= block_header_beat(block)) begin
+        continue;
+      end
+      need = 0;
+      for (int code = 0; code < codes; code += 2) begin
+        pair_bits = 0;
+        for (int lane = code; lane < code + 2 && lane < codes; lane++) begin
+          pair_bits += lane == codes - 1 ? 15 : token_bits_bound(token_file[first + lane + 1][31:0]);
+        end
+        need += pair_bits > 64 ? pair_bits : 64;
+      end
+      span = beat_cycle[stop_beat] - beat_cycle[block_header_beat(block)];
+      excess = span - (need + 63) / 64;
+      if (!measured || excess > worst) begin
+        worst = excess;
+      end
+      measured = 1'b1;
+      if (excess > PACE_SLACK) begin
+        error($sformatf("case %s: block %0d of %0d tokens took %0d cycles from its header's beat %0d to beat %0d, %0d over two a cycle",
+                        case_name, block, codes - 1, span, block_header_beat(block), stop_beat, excess));
+      end
+    end
+    if (measured) begin
+      $display("case %s: tokens after a header took at most %0d cycles over two a cycle", case_name, worst);
     end
   endfunction
 
