@@ -5,10 +5,9 @@ Integration notes
 The accelerator places ``dhe`` sixteen times, each instance after the LZ77 match stage of one
 Deflate engine. This page collects what the accelerator's integration must do for the block to work
 as specified. Ports and registers are in *Ports, registers and test*, and every figure below comes
-from the layout of run r12 unless another run is named. The release run r13 rebuilt that layout
-from a clean checkout, byte for byte in its DEF, built the hand-off views from it and read the same
-figures. Release 1.2 is revision 2 on the ECO layout of run r14, which keeps release 1.1's outline,
-pins, power grid and bumps; its figures are given where they differ.
+from release 1.3's layout, which the release run r16 built from a clean checkout with the hand-off
+views, unless another run is named. It keeps the outline, pins, power grid and bumps of the
+earlier releases.
 
 Outline and placement
 =====================
@@ -63,15 +62,12 @@ other net would short the two supplies at that segment. M8 carries 2.0 um straps
 
 The specification allows 3% of static drop per rail at 1.25 times the heavier of the two loads, and
 the drops of the block and the accelerator add. At the specification's SRAM powers the block's own
-drop, from its bumps to its cells, is at most 1.68% (VSS, BIST on all SRAMs) at the load itself,
-2.10% at 1.25 times it, which leaves 0.90% of the supply for the accelerator's part from the supply
+drop, from its bumps to its cells, is at most 1.55% (VSS, BIST on all SRAMs) at the load itself,
+1.94% at 1.25 times it, which leaves 1.06% of the supply for the accelerator's part from the supply
 to the bumps. Sign-off counts the 256x64 SRAMs and the register files at their views' 2.4 and 4.7 mW,
-above the specification's 1.5 mW, and at that load reads 2.05% (VDD, workload), 2.56% at 1.25
-times, which leaves 0.44%. The project's own solve at that load reads 2.17%. All these figures come
-from runs r12 and r13, which read the same, rest on the typical-only SRAM views and are estimates.
-On the ECO layout of release 1.2 (run r14) sign-off reads the same 2.05% (VDD) and 1.69% (VSS), and
-the project's solves read at most 1.69% (VSS, BIST) at the specification's SRAM powers and 2.17% at
-sign-off's.
+above the specification's 1.5 mW, and at that load reads 1.84% (VDD, workload), 2.30% at 1.25
+times, which leaves 0.70%. The project's own solve at that load reads 1.92%. All these figures come
+from run r16, rest on the typical-only SRAM views and are estimates.
 The IR report of the hand-off views gives the three solves, each net's worst instances and drop maps.
 
 Clocks
@@ -172,7 +168,7 @@ instance 15 as the one that drives its ``tdo``. A scan therefore shifts out the 
 first, and chain position p, counted from ``tdo``, belongs to instance 15 - p. ``tdo`` changes on the
 falling edge of ``tck``, so the next instance samples it half a period later.
 
-Every instance of release 1.2 (revision 2) reads the same IDCODE, ``32'h2DE50001``, with version 2
+Every instance of revision 2 (release 1.2 on) reads the same IDCODE, ``32'h2DE50001``, with version 2
 in bits 31:28, until the integration sets the manufacturer field (bits 11:1). Release 1.1
 (revision 1) reads ``32'h1DE50001``. The ID register reads ``32'h44484502`` in revision 2 and
 ``32'h44484501`` in revision 1, so that software tells the revisions apart too.
@@ -220,11 +216,10 @@ encoder.
 Scan
 ====
 
-Each instance of release 1.2 has 24 chains of 866 to 883 flops (20,964 in all) between ``scan_in``
-and ``scan_out``, with 8 lockup latches where a chain passes from one clock to another. Release 1.1
-had 866 or 867 flops a chain; the ECO of revision 2 added its 76 new flops and 96 spare flops to the
-nearest chains with room (run r14). Chain lengths and order differ between the releases, so an
-accelerator's patterns must be generated from the views of the release that it places. ``make handoff-descriptions`` writes the
+Each instance of release 1.3 has 24 chains of 873 or 874 flops (20,960 in all) between ``scan_in``
+and ``scan_out``, with 6 lockup latches where a chain passes from one clock to another. Chain lengths
+and order differ between the releases, so an accelerator's patterns must be generated from the views
+of the release that it places. ``make handoff-descriptions`` writes the
 chains of the final layout, traced from its DEF, and the TAP description into ``build/views/``:
 
 =============================  ==========================================================================
@@ -272,12 +267,13 @@ grammar requires; later commits write it as an empty cell table.
 Spare cells
 ===========
 
-Release 1.2 holds 1,056 spare cells for later metal-only fixes, placed by the ECO of revision 2
-(run r14). The count is 1% of the routed layout's 105,214 logic cells, a common share for a block
-that is opened below M1 for the last time, in 96 clusters of 11 cells. The clusters stand on a square
-grid of 18.4 um pitch centred on the core, the widest pitch that still gives a spot to every cluster
-3 um clear of the core edge, the SRAM halos and the keep-out (98 spots, two skipped at an even step).
-A fix therefore finds a cluster about 13 um away or less from most places in the standard-cell area.
+Release 1.3 holds 968 spare cells for later metal-only fixes, which the flow places after the first
+global placement. The count is 1% of the 96,317 logic cells placed at that stage, a common share for
+a block that is opened below M1 for the last time, in 88 clusters of 11 cells. The clusters stand on a
+square grid of 19.9 um pitch centred on the core, the widest pitch that still gives a spot to every
+cluster 3 um clear of the core edge, the SRAM halos and the keep-out (90 spots, two skipped at an
+even step). A fix therefore finds a cluster about 14 um away or less from most places in the
+standard-cell area.
 
 =====================  =======  ==========================================================================
 Cell                   Each     Use and connection
@@ -290,8 +286,8 @@ Cell                   Each     Use and connection
 ``OAI21x1``            1        inputs tied high
 ``AO22x1``             1        two-input multiplexer with one of the inverters (the kit has no
                                 multiplexer cell); inputs tied high
-``SDFHx1``             1        scan flop: D tied low, scan enable and clock on a nearby ``clk`` leaf,
-                                stitched into a scan chain
+``SDFHx1``             1        scan flop: D tied low, clock on the ``clk`` tree, stitched into a scan
+                                chain like every other flop
 ``TIELOx1``            1        the cluster's low tie
 ``TIEHIx1``            1        the cluster's high tie
 =====================  =======  ==========================================================================
@@ -305,11 +301,7 @@ which would keep the clock tree's tools off its clock net.
 Hand-off views
 ==============
 
-``make views`` writes the views of the final layout into ``build/views/``. From release 1.2 on, the
-released design is revision 2 on the ECO layout: ``make eco-views`` runs the same target on the ECO
-layout with the patched sources and writes the views into ``build/eco/tree/build/views/``, so that
-the BSDL, the STIL and the BIST procedures carry IDCODE version 2 and the new chains. It also shows
-that a BSDL and a BIST procedure written from revision 1's sources fail against the ECO netlist. It first brings the layout
+``make views`` writes the views of the final layout into ``build/views/``. It first brings the layout
 up to date (``make layout``), which reruns only the stages whose inputs changed, so from a clean
 checkout it runs the whole flow. The views of a layout in another folder are written with
 ``FLOW=folder``.
@@ -373,8 +365,8 @@ list the worst setup and hold slack of every port, first without drivers and the
 own (BUFx4 on the clocks, BUFx2 on the other inputs). On both sides the port budgets count from the
 clock's edge at the port, and the resets are timed against their clocks. A port fails when the two
 differ by more than 5 ps, the block's hold margin for the accelerator, or when it is timed on one
-side only. In the release run r13 the model read as follows, model minus block in ps (on the ECO
-layout of run r14: worst 3.96 ps at SS and 3.53 ps at FF, with drivers):
+side only. In the release run r13 the model read as follows, model minus block in ps (on release
+1.3's layout, run r16: worst 4.73 ps at SS and 3.99 ps at FF, with drivers):
 
 =====================  ===========  ==========================  ==========================
 Mode and corner        Port checks  Worst, no drivers           Worst, with drivers

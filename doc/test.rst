@@ -22,13 +22,10 @@ A chain passes from one clock to another only through a ``DLLx1`` lockup latch, 
 domain's first flop takes the bit of the same shift cycle. No chain ends on the first stage of a
 synchronizer.
 
-In the layout of release run r13 the chains hold 866 or 867 flops, 20,792 in all, with eight lockup
-latches, two in each of chains 1, 4, 5 and 8. The ECO of revision 2 (run r14) stitches its 76 new
-flops and its 96 spare flops into the chain nearest to each that still has room: the chains then
-hold 866 to 883 flops (the longest 1.96% over the shortest), 20,964 in all, with the same eight
-lockup latches. A spare flop is a scan flop like any other, with its data input tied low, its scan
-enable and a nearby ``clk`` leaf connected and no dont_touch, so the chain checks and the views
-count it with the rest and no flop is exempted by name. ``make handoff-descriptions`` writes the same chains,
+In the layout of release run r16 the chains hold 873 or 874 flops, 20,960 in all, with six lockup
+latches. The spare flops are stitched like any other, with their data input tied low and no
+dont_touch, so the chain checks and the views count them with the rest and no flop is exempted by
+name. ``make handoff-descriptions`` writes the same chains,
 traced from the final DEF, as a cell table, STIL-like scan structures and a DEF SCANCHAINS section
 (*Integration notes*).
 
@@ -79,8 +76,7 @@ the good die's with no fault, and the failing die's with a stuck bit at address 
 testbench and the chain's procedure on sixteen copies of the final netlist, and ``make tap-chain-rtl``
 runs them on the RTL. The ``-fails`` targets break three chains of the description, and replay the
 good die's procedure on the failing die, which must fail on the status scan alone. All of them pass
-on the layout of release run r13 and, with the patched sources, on the ECO layout of run r14
-(``make eco-checks``).
+on the layout of release run r16.
 
 TAP
 ===

@@ -210,3 +210,13 @@ path is an estimate. Placement runs use placement parasitics and ideal clocks.
      - 0 (router); sign-off DRC passes on both layouts
      - as r14
      - `r15_release.rst <r15_release.rst>`_
+   * - r16
+     - ``f99336a``
+     - release 1.3: revision 2 with five RTL mends laid out anew from RTL with spare cells in the flow, from a clean checkout; project's checks, views, whole sign-off with record (SIGNOFF PASS)
+     - +101.4 / +101.4 (flow, extracted); +110.2 (sign-off)
+     - 0 / 0
+     - +7.7 ps at FF (flow); +7.97 ps (sign-off)
+     - 0
+     - 0 (router); sign-off DRC passes on the default draw
+     - 90,285 synthesized, 105,122 besides taps and fillers (968 spares)
+     - `r16_release.rst <r16_release.rst>`_

@@ -7,12 +7,13 @@ ASAP7 at 850 MHz, with ten SRAMs, full scan, March C- BIST on every SRAM and an 
 the accelerator places it sixteen times. The specification is [doc/spec.rst](doc/spec.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst).
 
-<img src="runs/r14_eco_routed.png" width="600" alt="Routed dhe after the revision 2 ECO, signal layers M2 to M7">
+<img src="runs/r16_routed.png" width="600" alt="Routed dhe of release 1.3, signal layers M2 to M7">
 
-The picture shows the signal layers of the layout of revision 2, the ECO on release 1.1's layout
-(run r14): the four token SRAMs around the keep-out (the empty square), the histogram and
-code-table register files at the west and east edges and the workspace SRAMs on the south edge.
-Release 1.1's own layout is [runs/dhe_routed.png](runs/dhe_routed.png).
+The picture shows the signal layers of release 1.3's layout (run r16): the four token SRAMs around
+the keep-out (the empty square), the histogram and code-table register files at the west and east
+edges and the workspace SRAMs on the south edge. Release 1.2's ECO layout is
+[runs/r14_eco_routed.png](runs/r14_eco_routed.png), release 1.1's
+[runs/dhe_routed.png](runs/dhe_routed.png).
 
 ## Releases
 
@@ -23,12 +24,28 @@ Releases are named by their commit.
 | 1.0 | `055a9f9`, record `298b90e` | SIGNOFF OPEN: power and IR drop open (release run r10) | first release |
 | 1.1 | `5c8523a` | SIGNOFF PASS (release run r13, also with the release bars) | the bump pattern and the limits' SRAM power entries (r11), the register port fix and the stronger bench (r12, s03), two bench tests from the seed 17 draw (r13) |
 | 1.2 | `2290c9b` | SIGNOFF PASS for both configurations, release 1.1's and the ECO's (release run r15, also with the release bars) | revision 2 as an ECO on release 1.1's layout: BLOCK_LIMIT (0x0A), ID and IDCODE at version 2, 1,056 spare cells (r14) |
+| 1.3 | `f99336a`, record in the commit that adds run r16 | SIGNOFF PASS (release run r16) | revision 2 with five RTL mends (register counters over a BIST encoder reset, tokens held up after a short header, the register port across `cfg_rst_n` with `clk` stopped and across `rst_n`, a one-cycle reset in BIST), laid out anew from `rtl/` with 968 spare cells placed by the flow |
 
 The power and IR rows that kept 1.0 open were listed as faults of the sign-off command. Their cause
 was the limits' SRAM power entries below zero, which the power check does not take, as its help
 states. The corrected limits give entries above zero, and with them both checks run (run r11).
 
 ## Verdict
+
+Release 1.3 (commit `f99336a`) is signed off. It is revision 2 with five mends of its RTL, laid out
+from `rtl/` by the flow on the same outline, pins, power grid and bumps. A clean checkout beside the
+locked limits built the layout, ran the project's checks (`make signoff-checks`) and the hand-off
+views, and ran the whole sign-off of `signoff/dhe.toml` with `--record`, which ended with
+**SIGNOFF PASS**: 28 checks passed, and frozen, antenna, rebuilt, levels, faults and record had
+nothing to judge, the record because a `--record` run writes it
+([runs/r16_release.rst](runs/r16_release.rst)). The figures that it wrote to `runs/signoff.csv` are
+committed with run r16's record; no later run has yet been held to them. The commits after
+`f99336a` change only documents and records, and make the `resets` run's sweep of `clk` stops
+stricter (it counts the stops from the `cfg_clk` edge that takes the request, so that it meets every
+state of the clk side). The release bars (`--release`) were not applied to release 1.3.
+
+Release 1.2's ECO scripts and patches stay in `eco/`, with its sign-off configuration
+`signoff/dhe_eco.toml`; they are no part of the build or CI and run at commit `2290c9b`.
 
 Release 1.2 (commit `2290c9b`) is signed off. It is revision 2, made as an ECO on release 1.1's
 routed layout. A whole `make signoff` from a clean checkout beside the locked limits rebuilt release
@@ -42,8 +59,8 @@ had nothing to judge in either, and frozen nothing in the first
 run r14, which wrote its record ([runs/r14_eco.rst](runs/r14_eco.rst)), and release 1.1's
 configuration passed its record of r12. A second clean-checkout run of the same commit applied the
 release bars (`signoff run --release` on both configurations), and both ended with SIGNOFF PASS and
-`release: true`, every sign-off figure unchanged (r15, section Release bars). The commits after `2290c9b` change only documents, records and
-`eco/drc_windows.py`, which `make signoff` does not run.
+`release: true`, every sign-off figure unchanged (r15, section Release bars). The commits from
+`2290c9b` to `20f304a` changed only documents, records and `eco/drc_windows.py`.
 
 Release 1.1 (commit `5c8523a`) is signed off. A whole `make signoff` from a clean checkout beside
 the locked limits ended with **SIGNOFF PASS**: 29 checks passed, the record against
@@ -54,61 +71,56 @@ that of run r12, which wrote the record. A second clean-checkout run of the same
 release bars (`signoff run signoff/dhe.toml --release`) and also ended with SIGNOFF PASS, every
 sign-off figure unchanged (r13, section Release bars).
 
-The commits after `5c8523a` change no file of revision 1's RTL, constraints or layout scripts: they
+The commits from `5c8523a` to `2290c9b` changed no file of revision 1's RTL, constraints or layout scripts: they
 add the reading of the BSDL and the STIL by outside parsers to `make views` (run s04), with the
 BSDL's empty BOUNDARY_REGISTER statement, revision 2 as patches in `eco/` with its ECO stages and its
-own sign-off configuration (r14), and records. `make layout` still rebuilds release 1.1's final
-database byte for byte (r14).
+own sign-off configuration (r14), and records. `make layout` at `2290c9b` still rebuilt release
+1.1's final database byte for byte (r14).
 
 ## Targets and results
 
-Figures of revision 2, the released design from release 1.2 on, from the release run r15 (commit
-`2290c9b`), which read every figure of run r14 again: the ECO on release 1.1's layout, the
-project's checks and views on the ECO layout, and a whole run of the ECO's sign-off configuration
-(`signoff/dhe_eco.toml`). Figures without a sign-off check come
-from the flow and the project's own checks in the same run. Timing, power and IR drop rest on the
-typical-only SRAM views, so those figures are estimates. Release 1.1's own figures are in
+Figures of release 1.3 from the release run r16 (commit `f99336a`): the layout, the project's checks
+and views, and a whole sign-off run with record, all from a clean checkout. Figures without a
+sign-off check come from the flow and the project's own checks in the same run. Timing, power and
+IR drop rest on the typical-only SRAM views, so those figures are estimates. Release 1.2's figures
+are in [runs/r15_release.rst](runs/r15_release.rst), release 1.1's in
 [runs/r13_release.rst](runs/r13_release.rst).
 
 | Target | Specification | Measured | Judged by |
 |---|---|---|---|
-| Setup at SS, func and bist, 850 MHz | slack >= 0 | +52.4 ps (78 of 78 items) | sign-off |
-| Hold at SS and FF, all modes | slack >= 0 | +7.28 ps at FF | sign-off |
-| Clock slew at register pins | <= 60 ps at TT | 46.9 ps, at a spare flop 31 um from its leaf buffer (44 of 44 items) | sign-off |
+| Setup at SS, func and bist, 850 MHz | slack >= 0 | +110.2 ps (78 of 78 items) | sign-off |
+| Hold at SS and FF, all modes | slack >= 0 | +7.97 ps at FF | sign-off |
+| Clock slew at register pins | <= 60 ps at TT | 41.0 ps (44 of 44 items) | sign-off |
 | Slew, capacitance | Liberty limits | 25 of 25 items | sign-off |
 | Token rate, sustained workload at BLOCK_LIMIT 4,096 | 1.0 token/cycle | 1.0 | sign-off |
 | Header latency | <= 2,048 cycles | 1,573 (worst workload block); 1,566 at BLOCK_LIMIT 512 | sign-off |
 | Token rate at BLOCK_LIMIT 512 | short-block bound (0.25 with the output free) | 0.366 | bench, printed |
+| Tokens after each header | two a cycle | every unstalled run of the bench, late_tables included | bench |
 | Gate-level bench, BIST read through the TAP included | every run passes | 24 of 24 items on both netlists | sign-off |
 | BIST procedure and sixteen-instance TAP chain on the final netlist | pass | pass, with and without a failing SRAM | own check |
-| ECO against release 1.1's layout | ports, pins, outline, placement, clock tree, M8 and M9 kept | 0 changes besides the listed exceptions; 1,801 cells added, 270 removed, 30 resized, 0 moved, 3,501 nets rerouted, all within the goals | sign-off |
-| Size | about 50,000 cells planned (limit 100,000) | 90,235 synthesized, 106,440 placed besides taps and fillers (1,056 spare cells among them), SRAMs not counted | sign-off |
+| Size | about 50,000 cells planned (limit 100,000) | 90,285 synthesized, 105,122 placed besides taps and fillers (968 spare cells among them), SRAMs not counted | sign-off |
 | SRAMs | 10 | 10 | sign-off |
-| Outline | 2:1, die 58,700 to 59,100 um2 | 343.2 x 171.6 um die, 58,893 um2 (release 1.1's) | sign-off |
-| Utilization | 53% of the core less the keep-out | 53.6% (own check) | own check |
-| SLVT share | <= 32% of cells | 3.1% (3,318 of 106,440) | own check |
-| Scan | 24 chains within 2% | 24 chains of 866 to 883 flops (1.96%), 8 lockup latches; shift simulation of the final netlist passes | own check |
+| Outline | 2:1, die 58,700 to 59,100 um2 | 343.2 x 171.6 um die, 58,893 um2 | sign-off |
+| Utilization | 53% of the core less the keep-out | 53.4% (own check) | own check |
+| SLVT share | <= 32% of cells | 1.6% (1,671 of 105,122) | own check |
+| Scan | 24 chains within 2% | 24 chains of 873 or 874 flops, 6 lockup latches; shift simulation of the final netlist passes | own check |
+| Spare cells | 1% of the logic cells | 968 in 88 clusters on a 19.9 um grid | flow |
 | Routing | signals M1 to M7 | M2 to M7, no marker | sign-off |
-| Power, workload | (none) | 56.89 mW at SS, SRAMs at the views' power plus the limits' entries | sign-off |
-| Static IR drop at sign-off's SRAM load | <= 2.4% at SS | 2.05% VDD, 1.69% VSS (2 of 2 items) | sign-off |
-| Static IR drop, workload, specification's SRAM powers | <= 2.4% at SS | 1.68% VSS, 1.34% VDD | own check |
-| Static IR drop, BIST on all SRAMs | <= 2.4% at SS | 1.69% VSS, 1.32% VDD; BIST draws 44.42 mW against the workload's 50.60 mW | own check |
+| Power, workload | (none) | 56.81 mW at SS, SRAMs at the views' power plus the limits' entries | sign-off |
+| Static IR drop at sign-off's SRAM load | <= 2.4% at SS | 1.84% VDD, 1.75% VSS (2 of 2 items) | sign-off |
+| Static IR drop, workload, specification's SRAM powers | <= 2.4% at SS | 1.53% VSS, 1.09% VDD | own check |
+| Static IR drop, BIST on all SRAMs | <= 2.4% at SS | 1.55% VSS, 1.08% VDD; BIST draws 44.47 mW against the workload's 50.52 mW | own check |
 | Clock-domain crossings | every one named | 16 of 16 items | sign-off |
 | Coverage | 90% lines and branches | 99.6% lines, 99.3% branches | sign-off |
-| Mutants | 85% of 30, 70% of 20 control | 29 of 30 and 19 of 20 caught (default draw); seeds 7 and 13 pass too (26 of 30 and 18 or 19 of 20) | sign-off |
-| Equivalence, final netlist to RTL | proved | 6 of 6 items; rtl proof 6 of 6, both against the patched RTL | sign-off |
-| DRC, LVS | clean | both pass (DRC on 126 of the die's 630 windows, and on two other draws: 225 of the 459 windows that the ECO touched were checked, 234 were not) | sign-off |
-| Timing models against the block | within 5 ps on every port | 3.96 ps at SS, 3.53 ps at FF (8 of 8 models) | own check |
-
+| Mutants | 85% of 30, 70% of 20 control | 29 of 30 and 19 of 20 caught (default draw) | sign-off |
+| Equivalence, final netlist to RTL | proved | 6 of 6 items; rtl proof 6 of 6 | sign-off |
+| DRC, LVS | clean | both pass (DRC on 126 of the die's 630 windows, the default draw alone) | sign-off |
+| Timing models against the block | within 5 ps on every port | 4.73 ps at SS, 3.99 ps at FF (8 of 8 models) | own check |
 ## Hand-off views
 
-The hand-off views are built, not committed. From release 1.2 on they are those of revision 2 on the
-ECO layout: `make eco-views` writes and checks every view in `build/eco/tree/build/views/`, with
-IDCODE version 2 and the new chains. `make views` still writes release 1.1's in `build/views/`.
-From a clean checkout on 15 cores, `make signoff` ran release 1.1's layout (6 minutes), revision 2's
-synthesis and cone transfer (3 minutes), the ECO stages (7 minutes), the checks and views on the ECO
-layout (6 minutes) and the two whole sign-off runs (37 and 42 minutes), 1 h 42 min in all (release
-run r15):
+The hand-off views are built, not committed. `make views` writes and checks every view in
+`build/views/`. From a clean checkout on 15 cores, `make layout` took 14 minutes, the project's checks 11 and a half and the views
+6, and the whole sign-off run 1 h 33 min beside the checks and views (release run r16):
 
 | File | Contents |
 |---|---|
@@ -130,17 +142,17 @@ run r15):
   register files.
 - The block is about twice the planned 50,000 cells, most of it flops in the header builder and the
   sorter's merge queues; the specification states the measured count and why.
-- Mutants that survive: the default draw leaves two that no port can show, and the other draws read
+- Mutants that survive: the default draw on release 1.3 leaves two in the SRAM wrappers (a bypass
+  data bit of a register file and a workspace SRAM's enable, r16). On earlier commits the other draws read
   (seeds 7, 11, 13, 17 and 19) pass both bars with survivors whose reasons are listed in
   [runs/s03_mutant_draws.rst](runs/s03_mutant_draws.rst). The two survivors of seed 17 that called
   for bench tests are now caught by the `resets` run (`cfg_ack` with `clk` stopped across
   `cfg_rst_n`) and the `bist` run (a BIST request raised again while an aborted run winds down):
   the seed 17 draw on the release commit catches 28 of 30 and 17 of 20, against 27 and 16 before
   (run r13).
-- Sign-off's DRC draws 126 of the die's 630 windows; two other draws (`--seed 3` and `--seed 5`) on
-  the r12 layout found no marker (run r12). On the ECO layout the default draw and the same two
-  seeds found no marker either, and together checked 225 of the 459 windows that hold an added,
-  removed or resized cell or a rerouted wire; the other 234 were not checked (run r14).
+- Sign-off's DRC draws 126 of the die's 630 windows. On release 1.3's layout only the default draw
+  ran (r16); the other 504 windows were not checked. Earlier layouts passed two more draws each
+  (`--seed 3` and `--seed 5`, runs r12 and r14).
 - The BSDL and the STIL are read by outside parsers (`make views`, run s04), but not by an ATPG tool
   or a checker of the test standard's rules. Release 1.1's BSDL lacks the BOUNDARY_REGISTER
   statement that the BSDL grammar requires; later commits write it as an empty cell table, and the
@@ -169,7 +181,8 @@ Closed:
 - Constraints for the four modes; the flow from synthesis to GDS on the fixed outline: floorplan, scan
   flops, power grid with bumps of both nets in every column, placement, scan stitching, clock trees,
   repair, global and detailed routing, an ECO stage on the extracted routed design, the final
-  database, GDS and picture.
+  database, GDS and picture. Spare cells are placed by the flow after the first global placement
+  and stitched into the chains.
 - Hand-off views (`make views`): GDS, LEF, timing models of every mode at SS and FF, each checked
   against the block's own timing, SPEF, netlists with and without supplies, standalone SDC, the scan
   chain description (cell table, STIL-like structures, DEF SCANCHAINS), the TAP description and BIST
@@ -197,14 +210,23 @@ Closed:
   configuration with a frozen table and goals, which ended SIGNOFF PASS and wrote its record (r14);
   two more DRC draws with a count of the ECO's windows they covered (r14); release 1.2, a clean
   `make signoff` with SIGNOFF PASS for both configurations (r15).
+- Five faults of revision 2's RTL mended, each with a bench test that failed before its mend and
+  passes after it: the register counters across a BIST encoder reset, the tokens after a short
+  header, the register port across `cfg_rst_n` with `clk` stopped (including a stop in the cycle in
+  which the clk side performs the access) and across `rst_n`, and a one-cycle reset during March C-.
+  The two crossing reasons of the sign-off configuration that were not true (`trst_n` and
+  TEST_SETUP) give the reasons that hold. Revision 2 laid out anew from `rtl/`, release 1.3 (r16).
+- Interface and specification: the BIST close, the registers over an encoder reset, a request high
+  at the end of `rst_n`, the token port after `rst_n` with results held, Test-Logic-Reset reached
+  with `tms`, HEADER_LAST on COUNT_CLEAR and `rst_n`, the header of a block whose last beat waits for
+  a later block, the header count of a BIST-closed block, STATUS idle, and when TEST_SETUP is taken.
 
 Open (the list of sign-off misses is [signoff/pending](signoff/pending)):
 - `signoff/pending` is empty. The survivors of the draws, each with its reason, are listed in
   [runs/s03_mutant_draws.rst](runs/s03_mutant_draws.rst).
 - Size: about twice the planned 50,000 cells, most of it flops in the header builder and the sorter's
   merge queues; the specification states the measured count and why.
-- Of the 459 DRC windows that the ECO touched, the three draws checked 225; 234 were not checked by
-  any draw (r14).
+- DRC of release 1.3's layout by the default draw alone: 126 of 630 windows (r16).
 
 Flat timing across a hierarchy does not arise: `dhe` is implemented as one level.
 
@@ -222,21 +244,20 @@ The test command, which CI runs through `.ci/run`, is:
 make ci
 ```
 
-It runs seven steps, each also a target of its own: the model's tests (`ci-model`),
-`signoff run signoff/dhe.toml --only lock,design,bench,mutants,coverage` (`ci-sources`), revision 2's
-patches applied to copies with the patched model's tests and
-`signoff run signoff/dhe_eco.toml --only lock,design,bench` (`ci-eco`), the flow
+It runs six steps, each also a target of its own: the model's tests (`ci-model`),
+`signoff run signoff/dhe.toml --only lock,design,bench,mutants,coverage` (`ci-sources`), the flow
 through global placement with the floorplan check (`ci-flow`), the equivalence proof of the placed
 netlist (`ci-equivalence`), `signoff run --early` on the placed DEF (`ci-early`), and the scan
-stitching with the chain check and the scan shift and reset simulations (`ci-scan`). The model,
-source and revision 2 steps run beside the flow, and the last three start together once the flow has passed. A step
+stitching with the chain check and the scan shift and reset simulations (`ci-scan`). The model
+and source steps run beside the flow, and the last three start together once the flow has passed. A step
 after a failed flow is not run and counts as failed. Each step writes its output to
 `build/ci/STEP.log`, and at the end the logs are printed in step order, followed by a table of results
 and times and a line that counts the steps passed and failed. CI is sized for 15 cores and 47 GB: the
 source checks run with 4 sign-off jobs (`SOURCES_JOBS`), the early run with 12 (`EARLY_JOBS`), and the
-flow and the equivalence proof take `THREADS` from `flow/config.mk`. From a fresh clone of `21a30eb`
-with an empty HOME and the machine to itself, it took 11 min 57 s, 7 of 7 passed, the longest step
-the source checks (11:56) beside the early run (5:19); the revision 2 step took 46 s.
+flow and the equivalence proof take `THREADS` from `flow/config.mk`. The last timed run, from a fresh
+clone of `21a30eb` with an empty HOME and the machine to itself, took 11 min 57 s, the longest step
+the source checks (11:56) beside the early run (5:19); it also ran a revision 2 step of 46 s, which CI
+has no longer. CI of release 1.3's commits was not timed here.
 Other targets:
 
 | Target | What it does |
@@ -245,10 +266,7 @@ Other targets:
 | `make views` | GDS, LEF, a timing model for each mode at SS and at FF (each checked against the block), SPEF, netlists with and without supplies, SDC, scan and TAP descriptions (the BSDL and the STIL read by outside parsers) in `build/views/` |
 | `make check-tap-procedure`, `make tap-chain-gate` | BIST procedures replayed on the final netlist, alone and as a chain of sixteen |
 | `make signoff-checks` | the project's checks on the final design, the IR drop of both loads included |
-| `make eco-sources`, `make eco-synth`, `make eco-cones` | revision 2's patches applied to copies, their synthesis, and the cone transfer with its proof |
-| `make eco-layout` | the ECO stages on release 1.1's final database, to GDS and picture in `build/eco/layout/final` |
-| `make eco-checks`, `make eco-views` | the project's checks and the hand-off views on the ECO layout with the patched sources, in `build/eco/tree` |
-| `make signoff` | release 1.1's layout and the ECO on it, the frozen exceptions held to the change list, the project's checks and the views on the ECO layout, then a whole sign-off run of each configuration (`signoff/dhe.toml`, `signoff/dhe_eco.toml`) |
+| `make signoff` | the layout, the project's checks on it and the hand-off views, then a whole sign-off run of `signoff/dhe.toml` |
 | `make check-bist-power` | BIST power against the workload's |
 | `make timing` | placed timing by mode and unit |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
@@ -268,6 +286,6 @@ the committed files.
 | `constraints/` | SDC of the four modes |
 | `flow/` | layout scripts, settings and the project's checks |
 | `tools/` | tool-specific scripts and notes |
-| `signoff/` | sign-off configurations of release 1.1 and of the ECO, the specification's limits, the ECO's frozen exceptions and the pending list |
-| `eco/` | revision 2: RTL and test patches, the cone transfer, the ECO stages, the frozen exceptions' and DRC windows' scripts |
+| `signoff/` | sign-off configuration, the specification's limits and the pending list; release 1.2's ECO configuration and frozen exceptions |
+| `eco/` | release 1.2's ECO of revision 2 on release 1.1's layout: RTL and test patches, the cone transfer, the ECO stages, the frozen exceptions' and DRC windows' scripts, which run at commit `2290c9b` and are no part of the build or CI |
 | `runs/` | table of runs and their records |
