@@ -1397,12 +1397,12 @@ module dhe_tb;
     end
   endtask
 
-  // A SCRATCH write has clk stopped 0, 1, 2 and more clk cycles after its cfg_req rises, which
-  // leaves the clk side in each state of the access, until the first stop that comes after cfg_ack.
-  // cfg_rst_n then cuts the write, and a SCRATCH write or an ID read follows in the first cycle after
-  // the release. Until clk runs again 30 cfg_clk cycles later, the clk side can't have performed
-  // that access, so it may not be acknowledged. The cut write may have been performed, and it must
-  // have been where its own cfg_ack rose before the front end's reset acted.
+  // A SCRATCH write has clk stopped after 0, 1, 2 and more clk cycles, which leaves the clk side in
+  // each state of the access, until the first stop that comes after cfg_ack. cfg_rst_n then cuts the
+  // write, and a SCRATCH write or an ID read follows in the first cycle after the release. Until clk
+  // runs again 30 cfg_clk cycles later, the clk side can't have performed that access, so it may not
+  // be acknowledged. The cut write may have been performed, and it must have been where its own
+  // cfg_ack rose before the front end's reset acted.
   task automatic cfg_reset_stop_sweep(input bit new_write);
     logic [31:0] value;
     logic [31:0] old_value;
@@ -1420,7 +1420,7 @@ module dhe_tb;
       low = 2 + stop % 3;
       cut_value = 32'h5eed_2000 + stop;
       new_value = 32'h5eed_3000 + stop;
-      what = $sformatf("%s after %0d cycles of cfg_rst_n cut a SCRATCH write with clk stopped %0d cycles after cfg_req",
+      what = $sformatf("%s after %0d cycles of cfg_rst_n cut a SCRATCH write with clk stopped %0d cycles after cfg_req was taken",
                        new_write ? string'("SCRATCH write") : string'("ID read"), low, stop);
 
       // Cut write, or a whole one where cfg_ack comes before the stop
@@ -1428,9 +1428,13 @@ module dhe_tb;
       fork
         u_cfg.access(1'b1, REG_SCRATCH, cut_value, 12, value, done);
         begin
+          // The clk cycles are counted from the cfg_clk edge that takes cfg_req. Counted from cfg_req,
+          // the phase of the two clocks would move a stop by a cycle from one write to the next,
+          // and a state could be missed.
           @(posedge cfg_req);
           cut_request = $realtime;
-          repeat (stop) @(negedge clk);
+          @(posedge cfg_clk);
+          repeat (stop) @(posedge clk);
           cut_acknowledged = acknowledge_rise > cut_request;
           if (!cut_acknowledged) begin
             clk_enable = 1'b0;
