@@ -254,10 +254,9 @@ after a failed flow is not run and counts as failed. Each step writes its output
 `build/ci/STEP.log`, and at the end the logs are printed in step order, followed by a table of results
 and times and a line that counts the steps passed and failed. CI is sized for 15 cores and 47 GB: the
 source checks run with 4 sign-off jobs (`SOURCES_JOBS`), the early run with 12 (`EARLY_JOBS`), and the
-flow and the equivalence proof take `THREADS` from `flow/config.mk`. The last timed run, from a fresh
-clone of `21a30eb` with an empty HOME and the machine to itself, took 11 min 57 s, the longest step
-the source checks (11:56) beside the early run (5:19); it also ran a revision 2 step of 46 s, which CI
-has no longer. CI of release 1.3's commits was not timed here.
+flow and the equivalence proof take `THREADS` from `flow/config.mk`. From a fresh clone of `d98cba1`
+with an empty HOME and the machine to itself, it took 19 min 11 s, 6 of 6 passed, the longest step
+the source checks (19:10) beside the early run (13:08).
 Other targets:
 
 | Target | What it does |
