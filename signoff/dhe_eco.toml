@@ -114,7 +114,7 @@ reason = "cfg_rst_n is sampled by a two-flop synchronizer on cfg_clk"
 scheme = "other"
 from = ["trst_n"]
 to = ["u_tap.*"]
-reason = "IEEE 1149.1 asks for a TAP reset that acts without tck, so trst_n clears the TAP flops directly; tck is held still while trst_n is low and until after it rises, as the integration notes require"
+reason = "IEEE 1149.1 asks for a TAP reset that acts without tck, so trst_n clears the TAP flops directly. Its release may meet a tck edge: in Test-Logic-Reset the next value of every TAP flop is its reset value, except the controller's, whose next state is Test-Logic-Reset or Run-Test/Idle, one state bit apart, so either outcome is a legal state"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -134,7 +134,7 @@ reason = "BIST state levels read by the TAP; the results are taken only once the
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_tap.setup"]
-reason = "TEST_SETUP bits are written before the BIST request rises and do not change while it is high, so each bit settles on its own"
+reason = "the sequencer samples the synchronized TEST_SETUP bits only at the rising edge of the synchronized BIST request, and a TEST_SETUP update lies many tck cycles before or after the BIST_RUN update that raises the request (an instruction scan and a data scan apart), so the bits are settled whenever they are taken"
 
 [[crossing]]
 scheme = "qualified"

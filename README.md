@@ -40,12 +40,14 @@ views, and ran the whole sign-off of `signoff/dhe.toml` with `--record`, which e
 nothing to judge, the record because a `--record` run writes it
 ([runs/r16_release.rst](runs/r16_release.rst)). The figures that it wrote to `runs/signoff.csv` are
 committed with run r16's record; no later run has yet been held to them. The commits after
-`f99336a` change only documents and records, and make the `resets` run's sweep of `clk` stops
-stricter (it counts the stops from the `cfg_clk` edge that takes the request, so that it meets every
-state of the clk side). The release bars (`--release`) were not applied to release 1.3.
+`f99336a` change only documents, records and text of the sign-off configurations, and make the
+`resets` run's sweep of `clk` stops stricter (it counts the stops from the `cfg_clk` edge that takes
+the request, so that it meets every state of the clk side). The release bars (`--release`) were not applied to release 1.3.
 
 Release 1.2's ECO scripts and patches stay in `eco/`, with its sign-off configuration
-`signoff/dhe_eco.toml`; they are no part of the build or CI and run at commit `2290c9b`.
+`signoff/dhe_eco.toml`; they are no part of the build or CI and run at commit `2290c9b`. The
+configuration's crossing reasons for `trst_n` and TEST_SETUP are those of `signoff/dhe.toml`, which
+hold for both revisions' TAP and BIST sequencer.
 
 Release 1.2 (commit `2290c9b`) is signed off. It is revision 2, made as an ECO on release 1.1's
 routed layout. A whole `make signoff` from a clean checkout beside the locked limits rebuilt release
@@ -214,8 +216,9 @@ Closed:
   passes after it: the register counters across a BIST encoder reset, the tokens after a short
   header, the register port across `cfg_rst_n` with `clk` stopped (including a stop in the cycle in
   which the clk side performs the access) and across `rst_n`, and a one-cycle reset during March C-.
-  The two crossing reasons of the sign-off configuration that were not true (`trst_n` and
-  TEST_SETUP) give the reasons that hold. Revision 2 laid out anew from `rtl/`, release 1.3 (r16).
+  The two crossing reasons that were not true (`trst_n` and TEST_SETUP) give the reasons that hold,
+  in both sign-off configurations (`signoff/dhe.toml` and release 1.2's `signoff/dhe_eco.toml`).
+  Revision 2 laid out anew from `rtl/`, release 1.3 (r16).
 - Interface and specification: the BIST close, the registers over an encoder reset, a request high
   at the end of `rst_n`, the token port after `rst_n` with results held, Test-Logic-Reset reached
   with `tms`, HEADER_LAST on COUNT_CLEAR and `rst_n`, the header of a block whose last beat waits for
