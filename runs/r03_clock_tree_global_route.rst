@@ -12,7 +12,7 @@ unknown after reset.
 
 **Clock trees.** M5 wires and BUFx4 to BUFx12 buffers, skew bounded at 30 ps. The tree builder
 reported clk at 204 to 222 ps of latency with 18 ps of skew over its own sinks, but also that clk
-reaches the header path's clock gate 180 ps before its last register. Our clock report, over every
+reaches the header path's clock gate 180 ps before its last register. The project's clock report, over every
 register clock pin in the functional mode:
 
 .. code-block:: text
@@ -26,7 +26,7 @@ register clock pin in the functional mode:
 The 155 ps spread of clk comes from the gated branch of the header builder, which the tree builder
 does not balance against the free branches. Sign-off's port-register skew rule (5% of the period or
 30 ps of the mean) looks only at registers on port paths, which sit in the ingest, packer, register
-port and TAP, outside the gated header path, so we keep the tree as it is until sign-off reads it.
+port and TAP, outside the gated header path, so the tree is kept as it is until sign-off reads it.
 
 **Repair.** After the tree, 282 and then 4,795 hold buffers with the four modes at SS and FF
 loaded, and 1,181 setup buffers:

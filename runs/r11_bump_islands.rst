@@ -38,7 +38,7 @@ Choosing the pattern
 The drop maps of both nets at sign-off's load show where the current travels. Its worst points sit
 at the top rows of the histogram channel (about (24, 167) um), where the two register files and the
 histogram logic draw about 12 mW between them, and beside the clock buffer of ``u_token_ram0`` on
-the west edge. We compared bump patterns on the r10 layout with the layout tool's static solver, the
+the west edge. Bump patterns were compared on the r10 layout with the layout tool's static solver, the
 kit's resistances, sign-off's instance powers from its power report and the 256x256 SRAMs at 4.0 mW,
 each bump fed at the nearest M9 strap of its net (a scratch script, not kept in the project). On the
 alternate columns it read 1.07% and 2.78% where sign-off reads 1.06% and 2.66%, so it runs a little

@@ -7,7 +7,7 @@ in which a BIST encoder reset acts, a short block's tokens could wait 47 to 132 
 header for the code tables, an access issued after ``cfg_rst_n`` with ``clk`` stopped could take the
 acknowledge of the access before it, a read in flight when ``rst_n`` fell returned 0, and a
 one-cycle internal reset during March C- left the SRAMs on the BIST side with the histogram clear
-hung. Each mend changes RTL, so the layout had to change too. We laid out revision 2 anew from
+hung. Each mend changes RTL, so the layout had to change too. Revision 2 was laid out anew from
 ``rtl/`` rather than making a second ECO on release 1.2's layout: the flow reaches GDS in about ten
 minutes, keeps the outline, pins, power grid and bumps, and leaves no stack of patches. The flow
 gained a stage that places the spare cells after the first global placement, where release 1.2 had

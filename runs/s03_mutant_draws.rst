@@ -26,8 +26,8 @@ default        29 of 30              19 of 20            PASS
 What the bench gained
 =====================
 
-We read each survivor's change and its module, and looked for the stimulus or check from the
-specification that would show it at the ports.
+Each survivor's change and its module were read for the stimulus or check from the specification
+that would show it at the ports.
 
 - ``datapath`` run (new): five cases from the model. ``deep_codes`` takes both codes to the 15-bit
   limit and gives code-length symbol 13 a 4-bit code, which no case had. ``block_edges`` closes a

@@ -1,6 +1,6 @@
 # Flumendosa-DHE
 
-Flumendosa-DHE is the dynamic Huffman block encoder of our Deflate engine. It takes literal and
+Flumendosa-DHE is the dynamic Huffman block encoder of a Deflate engine. It takes literal and
 length/distance tokens at one per cycle, builds the three Huffman codes of each block of up to 4,096
 tokens, and sends RFC 1951 dynamic blocks on a 64-bit AXI4-Stream. It is one hard macro, `dhe`, in
 ASAP7 at 850 MHz, with ten SRAMs, full scan, March C- BIST on every SRAM and an IEEE 1149.1 TAP, and
@@ -273,7 +273,7 @@ Other targets:
 | `make timing` | placed timing by mode and unit |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
 
-`build/` is a local folder (we keep it as a link to a cache); every result in it can be rebuilt from
+`build/` is a local folder (it may be a link to a cache); every result in it can be rebuilt from
 the committed files.
 
 ## Repository
