@@ -220,3 +220,13 @@ path is an estimate. Placement runs use placement parasitics and ideal clocks.
      - 0 (router); sign-off DRC passes on the default draw
      - 90,285 synthesized, 105,122 besides taps and fillers (968 spares)
      - `r16_release.rst <r16_release.rst>`_
+   * - r17
+     - ``ab6d11c`` (release 1.3's layout, unchanged)
+     - release 1.3 from a clean checkout: project's checks, views, whole sign-off with ``--release`` held to r16's record (SIGNOFF PASS, release true, record 23 of 23), two more DRC draws
+     - +101.4 / +101.4 (flow, extracted); +110.2 (sign-off)
+     - 0 / 0
+     - +7.7 ps at FF (flow); +7.97 ps (sign-off)
+     - 0
+     - 0 (router); sign-off DRC passes on the default draw and on seeds 3 and 5
+     - as r16
+     - `r17_release_bars.rst <r17_release_bars.rst>`_

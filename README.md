@@ -24,7 +24,7 @@ Releases are named by their commit.
 | 1.0 | `055a9f9`, record `298b90e` | SIGNOFF OPEN: power and IR drop open (release run r10) | first release |
 | 1.1 | `5c8523a` | SIGNOFF PASS (release run r13, also with the release bars) | the bump pattern and the limits' SRAM power entries (r11), the register port fix and the stronger bench (r12, s03), two bench tests from the seed 17 draw (r13) |
 | 1.2 | `2290c9b` | SIGNOFF PASS for both configurations, release 1.1's and the ECO's (release run r15, also with the release bars) | revision 2 as an ECO on release 1.1's layout: BLOCK_LIMIT (0x0A), ID and IDCODE at version 2, 1,056 spare cells (r14) |
-| 1.3 | `f99336a`, record in the commit that adds run r16 | SIGNOFF PASS (release run r16) | revision 2 with five RTL mends (register counters over a BIST encoder reset, tokens held up after a short header, the register port across `cfg_rst_n` with `clk` stopped and across `rst_n`, a one-cycle reset in BIST), laid out anew from `rtl/` with 968 spare cells placed by the flow |
+| 1.3 | `f99336a`, record in the commit that adds run r16 | SIGNOFF PASS (release run r16; with the release bars and held to its record, r17) | revision 2 with five RTL mends (register counters over a BIST encoder reset, tokens held up after a short header, the register port across `cfg_rst_n` with `clk` stopped and across `rst_n`, a one-cycle reset in BIST), laid out anew from `rtl/` with 968 spare cells placed by the flow |
 
 The power and IR rows that kept 1.0 open were listed as faults of the sign-off command. Their cause
 was the limits' SRAM power entries below zero, which the power check does not take, as its help
@@ -39,10 +39,14 @@ views, and ran the whole sign-off of `signoff/dhe.toml` with `--record`, which e
 **SIGNOFF PASS**: 28 checks passed, and frozen, antenna, rebuilt, levels, faults and record had
 nothing to judge, the record because a `--record` run writes it
 ([runs/r16_release.rst](runs/r16_release.rst)). The figures that it wrote to `runs/signoff.csv` are
-committed with run r16's record; no later run has yet been held to them. The commits after
-`f99336a` change only documents, records and text of the sign-off configurations, and make the
-`resets` run's sweep of `clk` stops stricter (it counts the stops from the `cfg_clk` edge that takes
-the request, so that it meets every state of the clk side). The release bars (`--release`) were not applied to release 1.3.
+committed with run r16's record. The commits after `f99336a` change only documents, records and
+text of the sign-off configurations, and make the `resets` run's sweep of `clk` stops stricter (it
+counts the stops from the `cfg_clk` edge that takes the request, so that it meets every state of the
+clk side). A clean checkout of `ab6d11c`, with that sweep, rebuilt the same layout (routed DEF and
+netlist byte for byte) and ran the whole sign-off with the release bars and without `--record`:
+**SIGNOFF PASS**, `release: true`, 29 checks passed, the record check 23 of 23 against r16's rows,
+and every figure equal to r16's but the RTL simulation's wall time. Two more DRC draws (seeds 3 and
+5) passed on the same layout ([runs/r17_release_bars.rst](runs/r17_release_bars.rst)).
 
 Release 1.2's ECO scripts and patches stay in `eco/`, with its sign-off configuration
 `signoff/dhe_eco.toml`; they are no part of the build or CI and run at commit `2290c9b`. The
@@ -116,13 +120,15 @@ are in [runs/r15_release.rst](runs/r15_release.rst), release 1.1's in
 | Coverage | 90% lines and branches | 99.6% lines, 99.3% branches | sign-off |
 | Mutants | 85% of 30, 70% of 20 control | 29 of 30 and 19 of 20 caught (default draw) | sign-off |
 | Equivalence, final netlist to RTL | proved | 6 of 6 items; rtl proof 6 of 6 | sign-off |
-| DRC, LVS | clean | both pass (DRC on 126 of the die's 630 windows, the default draw alone) | sign-off |
+| DRC, LVS | clean | both pass (DRC on 126 of the die's 630 windows by the default draw; seeds 3 and 5 pass too, 203 windows between them, r17) | sign-off |
 | Timing models against the block | within 5 ps on every port | 4.73 ps at SS, 3.99 ps at FF (8 of 8 models) | own check |
 ## Hand-off views
 
 The hand-off views are built, not committed. `make views` writes and checks every view in
-`build/views/`. From a clean checkout on 15 cores, `make layout` took 14 minutes, the project's checks 11 and a half and the views
-6, and the whole sign-off run 1 h 33 min beside the checks and views (release run r16):
+`build/views/`. From a clean checkout on 15 cores, `make layout` took 14 minutes, the project's
+checks 11 and a half and the views 6, and the whole sign-off run 1 h 33 min beside the checks and
+views (release run r16); in r17 the checks took 8 min 24 s, the views 5 min and the sign-off run with
+the release bars 1 h 15 min, its first twelve minutes beside two DRC draws:
 
 | File | Contents |
 |---|---|
@@ -152,9 +158,10 @@ The hand-off views are built, not committed. `make views` writes and checks ever
   `cfg_rst_n`) and the `bist` run (a BIST request raised again while an aborted run winds down):
   the seed 17 draw on the release commit catches 28 of 30 and 17 of 20, against 27 and 16 before
   (run r13).
-- Sign-off's DRC draws 126 of the die's 630 windows. On release 1.3's layout only the default draw
-  ran (r16); the other 504 windows were not checked. Earlier layouts passed two more draws each
-  (`--seed 3` and `--seed 5`, runs r12 and r14).
+- Sign-off's DRC draws 126 of the die's 630 windows. On release 1.3's layout the default draw (r16,
+  r17) and the draws of `--seed 3` and `--seed 5` (r17) passed; the two seeds cover 203 windows
+  between them, the union with the default draw was not counted, and the rest of the die was not
+  checked by the deck. Earlier layouts passed the same two draws (runs r12 and r14).
 - The BSDL and the STIL are read by outside parsers (`make views`, run s04), but not by an ATPG tool
   or a checker of the test standard's rules. Release 1.1's BSDL lacks the BOUNDARY_REGISTER
   statement that the BSDL grammar requires; later commits write it as an empty cell table, and the
@@ -218,7 +225,8 @@ Closed:
   which the clk side performs the access) and across `rst_n`, and a one-cycle reset during March C-.
   The two crossing reasons that were not true (`trst_n` and TEST_SETUP) give the reasons that hold,
   in both sign-off configurations (`signoff/dhe.toml` and release 1.2's `signoff/dhe_eco.toml`).
-  Revision 2 laid out anew from `rtl/`, release 1.3 (r16).
+  Revision 2 laid out anew from `rtl/`, release 1.3 (r16), and the same layout from a clean
+  checkout under the release bars, held to r16's record, with two more DRC draws (r17).
 - Interface and specification: the BIST close, the registers over an encoder reset, a request high
   at the end of `rst_n`, the token port after `rst_n` with results held, Test-Logic-Reset reached
   with `tms`, HEADER_LAST on COUNT_CLEAR and `rst_n`, the header of a block whose last beat waits for
@@ -229,7 +237,9 @@ Open (the list of sign-off misses is [signoff/pending](signoff/pending)):
   [runs/s03_mutant_draws.rst](runs/s03_mutant_draws.rst).
 - Size: about twice the planned 50,000 cells, most of it flops in the header builder and the sorter's
   merge queues; the specification states the measured count and why.
-- DRC of release 1.3's layout by the default draw alone: 126 of 630 windows (r16).
+- DRC of release 1.3's layout: three draws of 126 windows each passed (default, seeds 3 and 5);
+  seeds 3 and 5 cover 203 of the die's 630 windows, and their union with the default draw was not
+  counted (r17). The rest of the die has not been checked by the deck.
 
 Flat timing across a hierarchy does not arise: `dhe` is implemented as one level.
 
