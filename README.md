@@ -269,7 +269,9 @@ and times and a line that counts the steps passed and failed. CI is sized for 15
 source checks run with 4 sign-off jobs (`SOURCES_JOBS`), the early run with 12 (`EARLY_JOBS`), and the
 flow and the equivalence proof take `THREADS` from `flow/config.mk`. From a fresh clone of `d98cba1`
 with an empty HOME and the machine to itself, it took 19 min 11 s, 6 of 6 passed, the longest step
-the source checks (19:10) beside the early run (13:08).
+the source checks (19:10) beside the early run (13:08). A fresh clone of `b1c358a` passed 6 of 6 in
+16 min 14 s (source checks 16:14, early run 8:28), with a stopped earlier attempt's source checks
+still running beside it for its first six minutes.
 Other targets:
 
 | Target | What it does |
