@@ -222,11 +222,11 @@ path is an estimate. Placement runs use placement parasitics and ideal clocks.
      - `r16_release.rst <r16_release.rst>`_
    * - r17
      - ``ab6d11c`` (release 1.3's layout, unchanged)
-     - release 1.3 from a clean checkout: project's checks, views, whole sign-off with ``--release`` held to r16's record (SIGNOFF PASS, release true, record 23 of 23), two more DRC draws
+     - release 1.3 from a clean checkout: project's checks, views, whole sign-off with ``--release`` held to r16's record (SIGNOFF PASS, release true, record 23 of 23), six more DRC draws
      - +101.4 / +101.4 (flow, extracted); +110.2 (sign-off)
      - 0 / 0
      - +7.7 ps at FF (flow); +7.97 ps (sign-off)
      - 0
-     - 0 (router); sign-off DRC passes on the default draw and on seeds 3 and 5
+     - 0 (router); sign-off DRC passes on the default draw and on seeds 3, 5, 7, 11, 13 and 17
      - as r16
      - `r17_release_bars.rst <r17_release_bars.rst>`_

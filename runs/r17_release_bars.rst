@@ -5,7 +5,7 @@ r17: release 1.3 under the release bars, held to its record
 Release 1.3 (r16) was signed off by a run with ``--record``, which writes the figures and so has no
 record to judge, and without the release bars. This run takes the same layout through the whole
 sign-off with ``--release`` and without ``--record``, so that the ``record`` check holds it to the
-rows that r16 wrote. It also ran two more DRC draws on the layout.
+rows that r16 wrote. It also ran six more DRC draws on the layout.
 
 Commit and inputs
 =================
@@ -27,10 +27,12 @@ Project's checks (``make signoff-checks``)                  07:00       8 min 24
 Hand-off views and their checks (``make views``)            07:05       4 min 59 s
 DRC, ``--only drc --seed 3 -j 3``                           07:31       50 min 7 s
 DRC, ``--only drc --seed 5 -j 3``                           07:31       50 min 8 s
+DRC, seeds 7, 11, 13 and 17, ``-j 3`` each, side by side     09:58       41 to 43 min
 Whole sign-off run, ``--release -j 8``                      08:34       1 h 15 min 20 s
 ==========================================================  ==========  ==============
 
-The two DRC draws ran beside the checks and views and the first twelve minutes of the sign-off run.
+The draws of seeds 3 and 5 ran beside the checks and views and the first twelve minutes of the
+sign-off run; the other four ran after it.
 The first try of the checks and views ran the two ``make`` targets side by side in the same build
 folder; both rebuilt the power and IR runs at once, and ``make views`` failed when its IR report read
 ``build/bist_power/workload/ir_signoff/log.txt`` before the checks' run had written it ("no total
@@ -65,19 +67,25 @@ typical-only SRAM views and are estimates.
 DRC draws
 =========
 
-===========  =======  ==========================  ==========
-Draw         Windows  Markers of stock rules      Verdict
-===========  =======  ==========================  ==========
-default      126      139,640 in 14 rules         PASS
-``--seed 3`` 126      140,728 in 16 rules         PASS
-``--seed 5`` 126      140,332 in 15 rules         PASS
-===========  =======  ==========================  ==========
+=============  =======  ======================  =======
+Draw           Windows  Markers of stock rules  Verdict
+=============  =======  ======================  =======
+default        126      139,640 in 14 rules     PASS
+``--seed 3``   126      140,728 in 16 rules     PASS
+``--seed 5``   126      140,332 in 15 rules     PASS
+``--seed 7``   126      137,743 in 16 rules     PASS
+``--seed 11``  126      143,027 in 14 rules     PASS
+``--seed 13``  126      135,570 in 14 rules     PASS
+``--seed 17``  126      135,134 in 14 rules     PASS
+=============  =======  ======================  =======
 
 Sign-off does not judge the markers of rules that stock blocks break too. By
 ``eco/drc_windows.py`` (called with the final DEF as both layouts, so only its count of the draws'
-windows means anything), seeds 3 and 5 together cover 203 of the die's 630 windows. The script stops
-on the default draw: for its window 120 no grid square holds most of the small shapes, so the three
-draws' union was not counted.
+windows means anything), seeds 3 and 5 together cover 203 of the die's 630 windows, and seeds 3, 5,
+7, 11 and 13 together 312. The script stops on the default draw (its window 120) and on seed 17 (its
+window 123): for those windows no grid square holds most of the small shapes, so neither was counted
+in the union. The 318 windows outside the five counted draws are unchecked except where the default
+draw or seed 17 fell on them.
 
 Project's checks and views
 ==========================

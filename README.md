@@ -45,8 +45,8 @@ counts the stops from the `cfg_clk` edge that takes the request, so that it meet
 clk side). A clean checkout of `ab6d11c`, with that sweep, rebuilt the same layout (routed DEF and
 netlist byte for byte) and ran the whole sign-off with the release bars and without `--record`:
 **SIGNOFF PASS**, `release: true`, 29 checks passed, the record check 23 of 23 against r16's rows,
-and every figure equal to r16's but the RTL simulation's wall time. Two more DRC draws (seeds 3 and
-5) passed on the same layout ([runs/r17_release_bars.rst](runs/r17_release_bars.rst)).
+and every figure equal to r16's but the RTL simulation's wall time. Six more DRC draws (seeds 3, 5,
+7, 11, 13 and 17) passed on the same layout ([runs/r17_release_bars.rst](runs/r17_release_bars.rst)).
 
 Release 1.2's ECO scripts and patches stay in `eco/`, with its sign-off configuration
 `signoff/dhe_eco.toml`; they are no part of the build or CI and run at commit `2290c9b`. The
@@ -120,7 +120,7 @@ are in [runs/r15_release.rst](runs/r15_release.rst), release 1.1's in
 | Coverage | 90% lines and branches | 99.6% lines, 99.3% branches | sign-off |
 | Mutants | 85% of 30, 70% of 20 control | 29 of 30 and 19 of 20 caught (default draw) | sign-off |
 | Equivalence, final netlist to RTL | proved | 6 of 6 items; rtl proof 6 of 6 | sign-off |
-| DRC, LVS | clean | both pass (DRC on 126 of the die's 630 windows by the default draw; seeds 3 and 5 pass too, 203 windows between them, r17) | sign-off |
+| DRC, LVS | clean | both pass (DRC on 126 of the die's 630 windows by the default draw; seeds 3, 5, 7, 11, 13 and 17 pass too, and five of them cover 312 windows between them, r17) | sign-off |
 | Timing models against the block | within 5 ps on every port | 4.73 ps at SS, 3.99 ps at FF (8 of 8 models) | own check |
 ## Hand-off views
 
@@ -159,9 +159,9 @@ the release bars 1 h 15 min, its first twelve minutes beside two DRC draws:
   the seed 17 draw on the release commit catches 28 of 30 and 17 of 20, against 27 and 16 before
   (run r13).
 - Sign-off's DRC draws 126 of the die's 630 windows. On release 1.3's layout the default draw (r16,
-  r17) and the draws of `--seed 3` and `--seed 5` (r17) passed; the two seeds cover 203 windows
-  between them, the union with the default draw was not counted, and the rest of the die was not
-  checked by the deck. Earlier layouts passed the same two draws (runs r12 and r14).
+  r17) and the draws of seeds 3, 5, 7, 11, 13 and 17 (r17) passed; seeds 3 to 13 cover 312 windows
+  between them, the default draw and seed 17 could not be counted into the union, and the rest of
+  the die was not checked by the deck. Earlier layouts passed the same two draws (runs r12 and r14).
 - The BSDL and the STIL are read by outside parsers (`make views`, run s04), but not by an ATPG tool
   or a checker of the test standard's rules. Release 1.1's BSDL lacks the BOUNDARY_REGISTER
   statement that the BSDL grammar requires; later commits write it as an empty cell table, and the
@@ -226,7 +226,7 @@ Closed:
   The two crossing reasons that were not true (`trst_n` and TEST_SETUP) give the reasons that hold,
   in both sign-off configurations (`signoff/dhe.toml` and release 1.2's `signoff/dhe_eco.toml`).
   Revision 2 laid out anew from `rtl/`, release 1.3 (r16), and the same layout from a clean
-  checkout under the release bars, held to r16's record, with two more DRC draws (r17).
+  checkout under the release bars, held to r16's record, with six more DRC draws (r17).
 - Interface and specification: the BIST close, the registers over an encoder reset, a request high
   at the end of `rst_n`, the token port after `rst_n` with results held, Test-Logic-Reset reached
   with `tms`, HEADER_LAST on COUNT_CLEAR and `rst_n`, the header of a block whose last beat waits for
@@ -237,9 +237,9 @@ Open (the list of sign-off misses is [signoff/pending](signoff/pending)):
   [runs/s03_mutant_draws.rst](runs/s03_mutant_draws.rst).
 - Size: about twice the planned 50,000 cells, most of it flops in the header builder and the sorter's
   merge queues; the specification states the measured count and why.
-- DRC of release 1.3's layout: three draws of 126 windows each passed (default, seeds 3 and 5);
-  seeds 3 and 5 cover 203 of the die's 630 windows, and their union with the default draw was not
-  counted (r17). The rest of the die has not been checked by the deck.
+- DRC of release 1.3's layout: seven draws of 126 windows each passed (default and seeds 3, 5, 7,
+  11, 13, 17); seeds 3 to 13 cover 312 of the die's 630 windows, and the default draw and seed 17
+  could not be counted into the union (r17). The rest of the die has not been checked by the deck.
 
 Flat timing across a hierarchy does not arise: `dhe` is implemented as one level.
 
